@@ -63,14 +63,15 @@ transfer after              ``hresetn`` is accepted by the bus while the    that
 ``hresetn``                 slave is still in reset.                        slave's reset releases.
 S6 rest of an     medium    After ``hresetn`` aborts a load, the next beat  After an abort or an error the loader           bench ``reset_bus``,
 aborted image               of the old image is taken as a header.          discards every beat through ``ld_last``.        ``malformed``
-R13 refill        medium    A removal writes half of word 9 through port    None yet. The refill read is to wait one        open, listed in the pending items
-read and a                  B on the same edge as the refill read of word   cycle whenever a list write hits its word on
-write meet on               9 through port A. The macro has no conflict     the same edge, and the merge then covers the
-one word                    handling, so the unwritten half that the read   write. The RTL change is not made yet.
-                            returns is not guaranteed. The bench's model
-                            of the macro returns it intact, so no
-                            simulation shows the fault. It occurs 5 to 14
-                            times in 3,000 flips of the workload.
+R13 refill        medium    A removal writes half of word 9 through port B  The refill read issues only in a cycle without  bench ``directed``, case
+read and a                  on the same edge as the refill read of word 9   a list write, in its request cycle when that    ``r13_refill_wait``; assertions
+write meet on               through port A. The macro has no conflict       has none, and the merge covers every list       ``same_word`` and ``tail_ready`` in
+one word                    handling, so the unwritten half that the read   write after the request. The stall after each   every run; the bench's pin monitor,
+                            returns is not guaranteed. The kit's model of   move bounds the wait to three cycles, so no     which spoils a read that meets a
+                            the macro returns it intact, so the comparison  removal waits for its word and no stall is      write
+                            with the model did not show the fault. It       added.
+                            occurred 5 to 14 times in 3,000 flips of the
+                            workload.
 ================  ========  ==============================================  ==============================================  ===================================
 
 The plan also counted fourteen macro clock pins. There are fifteen.

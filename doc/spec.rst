@@ -244,12 +244,21 @@ Unsatisfied-list manager
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 `sls_unsat_list` keeps the count and the two top words of the list in a
-cache. A removal takes its tail clause from the cache. When the tail moves
-into a word below the cache, the word is read from the store, and the word
-counts as cached from the cycle in which its read issues: every list write to
-it from that cycle on, including one on the read's own clock edge, is merged
-into the returned data. Every list write that hits a cached word also updates
-the cache.
+cache, the word that holds the tail and the word below it. A removal takes its
+tail clause from the cache. Every list write that hits a cached word also
+updates the cache. When a removal moves the tail down into the lower cached
+word, the word below that is requested from the store. It counts as cached
+from the request on, so every later list write to it updates the cache and is
+merged into the data that its read returns.
+
+The refill read goes to port A of ``u_uns`` and never shares a clock edge with
+a list write, because the macro returns no defined word from a port that reads
+an address which the other port writes on the same edge. The read issues in
+the cycle of its request when that cycle has no list write, which is the case
+when the removal takes the tail clause itself. Otherwise it issues in the
+first later cycle without a list write. When two refills wait, the one for the
+word that holds the tail issues first. An insertion that moves the tail back up
+into a waiting word's cache slot cancels that refill.
 
 A removal that moves a clause stalls lane issue for one cycle. In that
 cycle no step enters E, so port A of the moved clause's bank is free, and the
@@ -262,9 +271,18 @@ winning, so the match survives later moves and stalls. A single pending
 register would not do, because the two steps behind a removal can each remove
 and move again before the first position is written.
 
+The refill wait adds no stall. A request that meets a list write in its own
+cycle comes from a removal that moved a clause, and the issue stall after that
+move leaves M empty three cycles later. A refill read therefore issues at most
+three cycles after its request, and its word arrives two cycles after the
+read, before any removal takes a tail clause from it. The bound rests on the
+move stall alone, and simulation asserts it. The pick's list read comes after
+the last list write of the walk, so it never meets a list write either.
+
 Clause-state forwarding between lanes is not needed, because a clause is
 updated at most once in a flip. The only clause-state field that can change
-under an issued step is its position, which the rule above covers.
+under an issued step is its position, which the comparison with moved
+clauses covers.
 
 Clocks, resets and crossings
 ----------------------------

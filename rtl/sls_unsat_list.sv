@@ -123,51 +123,77 @@ module sls_unsat_list (
   assign refill_needed = cross_down && tail_word >= 11'd2;
 
   // refill of the word below the cache
-  logic       issue_live;
-  logic       issue_slot;
-  logic [9:0] issue_word;
-  logic       access_live;
-  logic       access_slot;
-  logic       merge_live;
-  logic       merge_slot;
-  logic [1:0] written [2];
+  // A refill read waits for a cycle without a list write, because the macro gives no defined word
+  // to a read of an address that port B writes on the same edge. The stall after every move ends
+  // the wait within three cycles of the request, before a removal can need the word.
+  logic [1:0]  wait_live;
+  logic [9:0]  wait_word [2];
+  logic        waiting;
+  logic        retry_slot;
+  logic [9:0]  below_cache;
+  logic        refill_read;
+  logic        read_slot;
+  logic [1:0]  outstanding;
+  logic        access_live;
+  logic        access_slot;
+  logic        merge_live;
+  logic        merge_slot;
+  logic [1:0]  written [2];
   logic [31:0] capture;
   logic [31:0] merged;
-  logic        issue_cancel;
   logic        access_cancel;
 
-  assign issue_cancel = cross_up && up_slot == issue_slot;
+  // the older of two waiting refills is the one in the tail word
+  assign waiting = wait_live != 2'b00;
+  assign retry_slot = wait_live[tail_slot] ? tail_slot : !tail_slot;
+  assign below_cache = tail_word[9:0] - 10'd2;
+  assign refill_read = (waiting || refill_needed) && !write_valid;
+  assign read_slot = waiting ? retry_slot : tail_slot;
   assign access_cancel = cross_up && up_slot == access_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_live <= 1'b0;
+      wait_live <= 2'b00;
       access_live <= 1'b0;
       merge_live <= 1'b0;
     end else if (clear) begin
-      issue_live <= 1'b0;
+      wait_live <= 2'b00;
       access_live <= 1'b0;
       merge_live <= 1'b0;
     end else begin
-      issue_live <= refill_needed;
-      access_live <= issue_live && !issue_cancel;
+      for (int s = 0; s < 2; s++) begin
+        if (refill_needed && tail_slot == s) begin
+          wait_live[s] <= !(refill_read && read_slot == s);
+        end else if (refill_read && read_slot == s) begin
+          wait_live[s] <= 1'b0;
+        end else if (cross_up && up_slot == s) begin
+          wait_live[s] <= 1'b0;
+        end
+      end
+      access_live <= refill_read;
       merge_live <= access_live && !access_cancel;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_slot <= tail_slot;
-    issue_word <= tail_word[9:0] - 10'd2;
-    access_slot <= issue_slot;
+    for (int s = 0; s < 2; s++) begin
+      if (refill_needed && tail_slot == s) begin
+        wait_word[s] <= below_cache;
+      end
+    end
+    access_slot <= read_slot;
     merge_slot <= access_slot;
   end
 
-  // a word counts as cached from its read issue, so writes from then on are merged
+  // a word counts as cached from its request, so every later write to it is merged
+  assign outstanding[0] = wait_live[0] || (access_live && !access_slot);
+  assign outstanding[1] = wait_live[1] || (access_live && access_slot);
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (refill_needed && tail_slot == s) begin
         written[s] <= 2'b00;
-      end else if (write_hit && write_slot == s && ((issue_live && issue_slot == s) || (access_live && access_slot == s))) begin
+      end else if (write_hit && write_slot == s && outstanding[s]) begin
         written[s][write_position[0]] <= 1'b1;
       end
     end
@@ -201,9 +227,9 @@ module sls_unsat_list (
   end
 
   // reads on port A: pick and refill
-  assign a_enable = pick_read || issue_live;
+  assign a_enable = pick_read || refill_read;
   assign a_write = 1'b0;
-  assign a_address = pick_read ? pick_address : issue_word;
+  assign a_address = pick_read ? pick_address : waiting ? wait_word[retry_slot] : below_cache;
   assign a_write_data = 32'd0;
   assign a_write_mask = 32'd0;
 
@@ -230,12 +256,16 @@ module sls_unsat_list (
   end
 
   assign read_data = capture;
-  assign idle = !issue_live && !access_live && !merge_live;
+  assign idle = !waiting && !access_live && !merge_live;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      read_collision: assert (!(pick_read && issue_live))
+      read_collision: assert (!(pick_read && refill_read))
       else $error("pick read and refill read in one cycle");
+      same_word: assert (!(a_enable && b_enable && a_address == b_address))
+      else $error("list read and list write of word %0d in one cycle", a_address);
+      tail_ready: assert (!(move_valid && outstanding[tail_slot] && !written[tail_slot][tail_index[0]]))
+      else $error("removal moves a tail clause whose word has not arrived");
     end
   end
 

@@ -282,6 +282,45 @@ module sls_engine_tb;
     return 1'b1;
   endfunction
 
+  // same-word reads and writes on the two-port macros, with +define+SRAM_PIN_MONITOR
+  // The monitor reaches inside dut, which the sign-off bench rules and the netlist runs forbid, so the
+  // default build leaves it out. A read that meets a write has its word inverted at the next falling
+  // edge, because the macro guarantees no value there, though the kit's model returns the old word.
+`ifdef SRAM_PIN_MONITOR
+  string same_word_name [5] = '{"u_cst_bank0", "u_cst_bank1", "u_uns", "u_brk_bank0", "u_brk_bank1"};
+  int unsigned same_word_count [5] = '{0, 0, 0, 0, 0};
+  bit [1:0] same_word_spoil [5];
+
+`define SAME_WORD_WATCH(index, macro) \
+  always @(posedge clk_core) begin \
+    same_word_spoil[index] = 2'b00; \
+    if (macro.A_MEN && macro.A_REN && !macro.A_WEN && macro.B_MEN && macro.B_WEN && macro.A_ADDR == macro.B_ADDR) \
+      same_word_spoil[index][0] = 1'b1; \
+    if (macro.B_MEN && macro.B_REN && !macro.B_WEN && macro.A_MEN && macro.A_WEN && macro.A_ADDR == macro.B_ADDR) \
+      same_word_spoil[index][1] = 1'b1; \
+    if (same_word_spoil[index] != 2'b00) begin \
+      same_word_count[index]++; \
+      if (index == 2) $error("u_uns: read and write of word %0d on one edge", macro.A_ADDR); \
+    end \
+  end \
+  always @(negedge clk_core) begin \
+    if (same_word_spoil[index][0]) macro.i_SRAM_2P_behavioral_bm_bist.dr_a_r = ~macro.i_SRAM_2P_behavioral_bm_bist.dr_a_r; \
+    if (same_word_spoil[index][1]) macro.i_SRAM_2P_behavioral_bm_bist.dr_b_r = ~macro.i_SRAM_2P_behavioral_bm_bist.dr_b_r; \
+  end
+
+  `SAME_WORD_WATCH(0, dut.u_cst_bank0.u_macro)
+  `SAME_WORD_WATCH(1, dut.u_cst_bank1.u_macro)
+  `SAME_WORD_WATCH(2, dut.u_uns.u_macro)
+  `SAME_WORD_WATCH(3, dut.u_brk_bank0.u_macro)
+  `SAME_WORD_WATCH(4, dut.u_brk_bank1.u_macro)
+`undef SAME_WORD_WATCH
+
+  final begin
+    for (int i = 0; i < 5; i++) $display("same-word read and write on %s: %0d", same_word_name[i], same_word_count[i]);
+    if (same_word_count[2] != 0) $display("BENCH FAIL u_uns read a word on the edge that wrote it");
+  end
+`endif
+
   // bus master with a queue of pipelined transfers
   localparam int QUEUE_LENGTH = 64;
   int transfer_count = 0;
@@ -1697,6 +1736,7 @@ module sls_engine_tb;
     do_case("cache_refill_write", 0);
     do_case("break_back_to_back", 20);
     do_case("s1_stalled_removal", 0);
+    do_case("r13_refill_wait", 0);
     do_case("small", 40);
   endtask
 

@@ -208,6 +208,15 @@ def events(engine):
                                  "tail enters word %d at step %d, step %d writes clause %d into word %d"
                                  % (top, number, later.number, clause, refill))
 
+            if crossing and top >= 1 and number + 3 < len(steps):
+                chain = steps[number:number + 4]
+                if all(later.removed is not None and later.inserted is None and later.moved_clause is not None
+                       for later in chain):
+                    note("refill_wait", flip, number,
+                         "removals moving the tail at steps %d to %d from count %d, so the refill of word %d "
+                         "waits behind two list writes and then gives the tail moved at step %d"
+                         % (number, number + 3, step.count_before, top - 1, number + 3))
+
             if step.count_after == 0 and number + 1 < len(steps) and flip.count_after > 0:
                 note("transient_zero", flip, number, "count 0 after step %d, %d at the end of the flip"
                      % (number, flip.count_after))
@@ -483,6 +492,13 @@ def refill_write():
                     {1: ["refill_write"], 2: ["refill_write"]}, 60000, 16, 200)
 
 
+def refill_wait():
+    return directed("r13_refill_wait",
+                    "four removals in consecutive issued steps, each moving the tail and the first and third "
+                    "crossing a word, so the refill read waits behind two list writes",
+                    {1: ["refill_wait"], 2: ["refill_wait"]}, 90000, 8, 200)
+
+
 def break_back_to_back():
     return directed("break_back_to_back",
                     "one break score is updated in consecutive issued steps",
@@ -612,7 +628,7 @@ def main():
 
     builders = [workload, small, largest, budget0, budget1, solved_midwalk,
                 remove_insert, tail_move, break_pair, lane_order, cache_boundary, refill_write,
-                break_back_to_back, stalled_removal,
+                break_back_to_back, stalled_removal, refill_wait,
                 short, long_image, misplaced_last, var_range, repeat_var, length, oversize, zero_header]
     os.makedirs(arguments.out, exist_ok=True)
     for builder in builders:

@@ -1,4 +1,0 @@
-# fill before routing
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
