@@ -32,6 +32,12 @@ export CDL_FILES = $(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(foreach m,$(SRAM_MAC
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# The kit's wire model puts a fifth of sign-off's capacitance on Metal5 and
+# a tenth of its resistance on each via, so long nets were judged short until
+# extraction. The flow estimates with layer values fitted to sign-off's own
+# extraction instead.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # synthesis
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
@@ -63,8 +69,10 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN = 0.10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 export SKIP_REPORT_METRICS = 1
 

@@ -6,27 +6,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Parasitics of the routed wires come from sign-off's own extraction, one file
-# a corner. Without it the flow's rules are extracted here and read back for
-# both corners, because extract_parasitics fills only the first one.
-proc read_routed_parasitics {} {
-    set folder [expr {[info exists ::env(SLS_SPEF_DIR)] ? $::env(SLS_SPEF_DIR) : ""}]
-    set slow [file join $folder slow_1p08V_125C.spef]
-    set fast [file join $folder fast_1p32V_m40C.spef]
-    if {$folder ne "" && [file exists $slow] && [file exists $fast]} {
-        read_spef -corner slow $slow
-        read_spef -corner fast $fast
-    } else {
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $::env(RESULTS_DIR)/5_eco.spef
-        read_spef $::env(RESULTS_DIR)/5_eco.spef
-    }
-}
-read_routed_parasitics
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
 # cells as routed, to find what the edits touch
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -34,7 +13,28 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# The detailed placer's grid is built by check_placement. Without it the
+# first insert_buffer of the session stops with a floating-point exception.
+check_placement
+
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Parasitics of the routed wires come from sign-off's own extraction of this
+# database, one file a corner, read over the global-route estimate. A net that
+# the repairs change is estimated again from its global route, while every
+# other net keeps its extracted values. The flow's extract_parasitics is not
+# run here, because it drops the router's patches from the database.
+estimate_parasitics -global_routing
+set spef_dir $::env(SLS_SPEF_DIR)
+read_spef -corner slow [file join $spef_dir slow_1p08V_125C.spef]
+read_spef -corner fast [file join $spef_dir fast_1p32V_m40C.spef]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # An SRAM output over its 0.064 pF limit gets a buffer beside the pin that
 # takes over every load, so the macro drives only the stub.
@@ -107,23 +107,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The first router leaves a short diagonal step at some macro and port pins,
-# which it then refuses to read back (DRT-1010), so every net on a macro or a
-# port is routed again as well.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set edge [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set edge 1
-        }
-    }
-    if {$edge} {
-        dict set touched [$net getName] $net
-    }
-}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -149,14 +132,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco.spef
-read_spef $::env(RESULTS_DIR)/5_eco.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
 set eco_results [file join [file dirname $::env(RESULTS_DIR)] eco]
 file mkdir $eco_results
 write_db $eco_results/5_route.odb
 write_sdc -no_timestamp $eco_results/5_route.sdc
+

@@ -1,3 +1,7 @@
+# The stock detailed placement reads the kit's wire model again, so the
+# fitted one is restored ahead of the repair.
+source $::env(LAYER_PARASITICS_FILE)
+
 # Setup repair on the legal placement, ahead of the clock tree, so that the
 # tree and the post-tree repair start from paths that are close to closing.
 # Hold waits for the tree, since clocks are still ideal here.

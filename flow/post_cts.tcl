@@ -6,6 +6,10 @@ read_sdc $::env(SLS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# registers left on a trunk
+source [file join [file dirname [info script]] clock_sinks.tcl]
+estimate_parasitics -placement
+
 # design rules at the SRAM pins
 repair_design_helper
 detailed_placement

@@ -8,6 +8,15 @@ proc ::scan_net_of {block port} {
         set net [odb::dbNet_create $block "${port}_net"]
         $bterm connect $net
     }
+
+    # an input behind its port buffer is taken from the buffer's output
+    set iterms [$net getITerms]
+    if {[$bterm getIoType] eq "INPUT" && [llength $iterms] == 1} {
+        set inst [[lindex $iterms 0] getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm X] getNet]
+        }
+    }
     return $net
 }
 

@@ -152,3 +152,35 @@ foreach order $chains {
 
 # port buffers and scan wiring are new cells and nets
 global_connect
+
+# The flow buffered the ports before the chains were stitched, so a scan port
+# whose net now meets logic directly gets a buffer of its own beside the pin.
+# Wire estimates are made again first, since the stitching edited nets
+# behind the estimator's back (EST-0104).
+estimate_parasitics -placement
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$port getName]]} {
+        continue
+    }
+    set net [$port getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+        set master [[[lindex $iterms 0] getInst] getMaster]
+        if {[string match sg13g2_buf* [$master getName]]} {
+            continue
+        }
+    }
+    lassign [$port getFirstPinLocation] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set name [string map {[ _ ] ""} [$port getName]]
+    if {[$port getIoType] eq "INPUT"} {
+        set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    } else {
+        set loads [get_ports [$port getName]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location $location -buffer_name ${name}_buffer -net_name ${name}_buffered
+    incr port_buffers
+}
+utl::info FLW 944 "buffered $port_buffers scan ports after stitching"

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set odb [expr {[info exists ::env(SLS_CHECK_ODB)] ? $::env(SLS_CHECK_ODB) : "$::env(RESULTS_DIR)/3_3_place_gp.odb"}]
 read_db $odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 set failures 0
 proc finding {check count detail} {

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SLS_SPEF)] && $::env(SLS_SPEF) ne ""} {
     read_spef $::env(SLS_SPEF)
 } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(LAYER_PARASITICS_FILE)
     estimate_parasitics -placement
 }
 

@@ -3,7 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set odb [expr {[info exists ::env(SLS_CHECK_ODB)] ? $::env(SLS_CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 read_db $odb
 read_sdc $::env(SLS_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -2,10 +2,15 @@ include = "signoff/sls_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+# the routed run is variant base, and the ECO on it is variant eco
+[vars]
+variant = "base"
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/sls_engine/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/sls_engine/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/sls_engine/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/sls_engine/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/sls_engine/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/sls_engine/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
