@@ -32,9 +32,12 @@ check:
 	$(MAKE) --no-print-directory check-withdrawn-selftest
 	$(MAKE) --no-print-directory check-xstate check-xstate-selftest
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory check-scan check-scan-selftest check-xstate check-pins check-withdrawn
+# The signed design is the ECO on the routed run (flow variant eco). Add
+# SIGNOFF_ARGS=--record to write its figures to runs/signoff.csv.
+signoff: eco
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory check-scan check-scan-selftest check-xstate check-pins CHECKS_RESULTS=$(ECO_RESULTS)
+	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(ECO_RESULTS)/6_final.v --gds $(ECO_GDS)
 
 ci:
 	.ci/run
@@ -47,14 +50,15 @@ clean:
 HANDOFF := build/handoff
 
 .PHONY: handoff
-handoff: $(FINAL_GDS)
+handoff: $(ECO_GDS)
 	mkdir -p $(HANDOFF)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(FLOW_RESULTS)/sls_engine_slow.lib $(FLOW_RESULTS)/sls_engine.lef $(HANDOFF)/
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(FLOW_RESULTS)/sls_engine_fast.lib $(HANDOFF)/
-	cp $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(HANDOFF)/
-	cp $(wildcard $(FLOW_RESULTS)/6_final.spef) $(HANDOFF)/
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	cp $(ECO_RESULTS)/sls_engine_slow.lib $(ECO_RESULTS)/sls_engine.lef $(HANDOFF)/
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
+	cp $(ECO_RESULTS)/sls_engine_fast.lib $(HANDOFF)/
+	cp $(ECO_GDS) $(ECO_RESULTS)/6_final.v $(HANDOFF)/
+	cp build/signoff/sls_engine/parasitics/slow_1p08V_125C.spef build/signoff/sls_engine/parasitics/fast_1p32V_m40C.spef \
+	    build/signoff/sls_engine/parasitics/typ_1p20V_25C.spef $(HANDOFF)/
 	cp constraints/sls_engine.sdc constraints/sls_engine_func.sdc constraints/sls_engine_shift.sdc $(HANDOFF)/
 	cp scripts/kit_release.sh $(HANDOFF)/
 	python3 scripts/check_withdrawn.py --netlist $(HANDOFF)/6_final.v --gds $(HANDOFF)/6_final.gds

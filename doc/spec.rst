@@ -399,3 +399,23 @@ be clocked up to 0.3 ns ahead of the registers, within the skew limit of
 `hclk` tree serves the bus slave and the bus side of the crossings beside the
 south pins, against an insertion limit of 2.7 ns. The kit's fanout limit of 8
 binds the trees too.
+
+Timing closure
+--------------
+
+The flow estimates wires with a model fitted to sign-off's own extraction of
+a routed run, per layer and per corner, with 20 ohm for each via cut. The
+kit's model gave Metal5, which carries the long nets, two fifths of the
+extracted capacitance. Slew and capacitance are repaired with 20% margins,
+setup and hold with 0.1 ns, after placement, after the clock tree (against
+port budgets read again from the built tree) and after global routing. Hold
+at the macro inputs is met with delay cells.
+
+Fill cells go in after detailed routing, so that the antenna repair that
+follows routing finds room for its diodes. Scan ports are buffered after the
+chains are stitched.
+
+The last misses are mended by an ECO on the routed database, timed on
+sign-off's extraction of that database. Only new and resized cells are
+legalized, and only the nets on them are routed again. The ECO's result is
+the design that is signed off.

@@ -76,6 +76,10 @@ repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold -skip_buffer_removal
 
+# A delay cell that hold repair puts at a driver takes over its whole net,
+# which can break the load limit (a dlygate4sd3_1 on 315 fF was seen).
+repair_design_helper
+
 # Cells that kept their size are locked while the new and resized ones are
 # legalized, so that no routed cell moves under its wires.
 set locked {}

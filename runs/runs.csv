@@ -15,3 +15,4 @@ eco-01,5_4_eco,not measured,not measured,not measured,0,217486,not measured,ECO 
 signoff-01,6_final,-0.914,-58.3,-0.024,0,0,424604,sign-off extraction; 86 slew and 8 capacitance misses; 12 antenna nets; 10 scan ports without buffers; DRC, LVS, routing and IR drop passed
 exp1-grt,5_1_grt,0.10,0.00,0.10,0,not run,not measured,fitted wire model; margins 20% and 0.1 ns; pre-R13 RTL on the floorplan of run 1
 exp1-signoff,6_final,-0.554,-0.758,0.054,0,0,not measured,sign-off extraction of exp1; 2 setup ends at u_brk_bank1 A_WEN; 1 capacitance miss; 2 clock pins at 180 ps typical; no antenna net
+exp1-eco,5_4_eco,0.040,0.000,0.060,0,0,not measured,ECO on sign-off's extraction of exp1; 1 capacitance miss (315 fF on a hold delay cell); DRC and LVS not run

@@ -2,9 +2,10 @@ include = "signoff/sls_engine.limits.toml"
 design = "design.json"
 patience = 3
 
-# the routed run is variant base, and the ECO on it is variant eco
+# The routed run is flow variant base and the ECO on it variant eco, which
+# is the design that is signed off. The ECO is timed on the base run.
 [vars]
-variant = "base"
+variant = "eco"
 work = "build/flow"
 
 [files]
