@@ -39,6 +39,13 @@ Port                    Dir    Width  Timed by        Function
 
 In functional mode `scan_en` and `scan_mode` must be 0.
 
+With `scan_mode` at 1 and `scan_en` at 0, each domain's own reset follows its
+pin without the synchronizer's delay. The first access after `hresetn` rises
+then has no wait state, and a transfer held while `hresetn` is low completes
+in the `hclk` cycle in which the pin rises. Each domain still sees the other
+domain's reset through two synchronizer stages. The SRAM enables are held
+off, so a load or a run in `scan_mode` gives no defined result.
+
 Load stream
 -----------
 

@@ -84,6 +84,7 @@ module sls_engine_tb;
   wire ahb_resp;
   wire [31:0] ahb_rdata;
   wire irq;
+  logic scan_mode = 1'b0;
   wire [7:0] scan_out;
 
   // HREADY of the bus from this slave, another slave, or high after an idle cycle
@@ -112,7 +113,7 @@ module sls_engine_tb;
     .ahb_rdata(ahb_rdata),
     .irq(irq),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -2630,6 +2631,70 @@ module sls_engine_tb;
     end
   endtask
 
+  // scan_mode with scan_en low, where each reset reaches its own domain straight from its pin
+  task automatic test_scan_mode();
+    logic [31:0] value;
+    logic resp;
+    do_case("small", 0);
+    save_readouts();
+
+    // hclk registers answer with no wait state
+    scan_mode = 1'b1;
+    hclk_wait(2);
+    read_expect(ADDR_ID, ID_UPPER | 32'(lanes), "ID in scan_mode");
+    configure(32'h1234_5678, 32'h0000_ABCD, 32'h0000_0100);
+    read_all("readouts in scan_mode");
+    compare_saved("readouts in scan_mode", 1'b0);
+
+    // no synchronizer delay after hresetn, so the first access has no wait state
+    reset_before_access(RESET_BUS, RESET_NS);
+    first_access("ID read in the first cycle after hresetn in scan_mode", RESET_BUS, 0);
+    if (transfer_waits[0] != 0)
+      fail($sformatf("ID read in the first cycle after hresetn in scan_mode: %0d wait states, expected none", transfer_waits[0]));
+    recover("hresetn in scan_mode", RESET_BUS, KEPT_YES);
+    read_all("after hresetn in scan_mode");
+    compare_saved("after hresetn in scan_mode", 1'b0);
+
+    // an address phase during hresetn completes in the cycle in which the pin releases
+    for (int choice = 0; choice < 3; choice += 2) begin
+      hclk_wait(1);
+      assert_resets(RESET_BUS);
+      fork
+        first_access($sformatf("access %0d during hresetn in scan_mode", choice), RESET_BUS, choice);
+        begin
+          hclk_wait(6);
+          #1.0;
+          release_resets(RESET_BUS);
+          @(negedge hclk);
+          if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
+            fail($sformatf("access %0d during hresetn in scan_mode: ahb_readyout %b ahb_resp %b in the cycle of the release",
+                           choice, ahb_readyout, ahb_resp));
+        end
+      join
+      recover("access during hresetn in scan_mode", RESET_BUS, KEPT_YES);
+    end
+
+    // rst_core_n alone refuses readouts and START, and clears the core
+    hclk_wait(1);
+    reset_pulse_later(RESET_CORE, 1.0, 1500.0);
+    hclk_wait(8);
+    core_reset_window = 1'b1;
+    bus_wait_limit = 40;
+    bus_read(ADDR_FLIPS, value, resp);
+    if (!resp) fail("FLIPS read during rst_core_n in scan_mode got OKAY");
+    bus_wait_limit = READOUT_WAITS_MAX;
+    read_expect(ADDR_ID, ID_UPPER | 32'(lanes), "ID during rst_core_n in scan_mode");
+    write_error(ADDR_CTRL, 32'h1, "START during rst_core_n in scan_mode");
+    if (!rst_core_n !== 1'b1) fail("bench: rst_core_n released before the accesses ended");
+    while (!rst_core_n) hclk_wait(1);
+    recover("rst_core_n in scan_mode", RESET_CORE, KEPT_NO);
+
+    // functional mode again, from both resets
+    scan_mode = 1'b0;
+    power_on();
+    do_case("small", 0);
+  endtask
+
   initial begin
     int seed;
     string reset_kind;
@@ -2649,7 +2714,10 @@ module sls_engine_tb;
       "malformed": test_malformed();
       "bus": test_bus();
       "reset_core": test_reset_core();
-      "reset_bus": test_reset_bus();
+      "reset_bus": begin
+        test_reset_bus();
+        test_scan_mode();
+      end
       "sweep": begin
         if (!$value$plusargs("reset=%s", reset_kind)) reset_kind = "core";
         test_sweep(reset_kind == "bus" ? RESET_BUS : (reset_kind == "both" ? RESET_BOTH : RESET_CORE));
