@@ -343,14 +343,14 @@ Floorplan
 
 The die is a landscape rectangle of aspect 1.6 whose core is sized at RTL
 freeze to 52% starting utilization, counting standard cells and macros over
-the core. The ten macros cover 2,043,047 um2. The first synthesis at
-``LANES`` = 2 gave 265,840 um2 of standard cells, without the buffers that
+the core. The ten macros cover 2,043,047 um2. Synthesis of the frozen RTL at
+``LANES`` = 2 gives 266,846 um2 of standard cells, without the buffers that
 the floorplan step removes again, so the core needs
-(265,840 + 2,043,047) / 0.52 = 4.440 mm2. At aspect 1.6, rounded up to
-whole rows and sites, that is a core of 2664.0 x 1667.0 um inside a die of
-2704.3 x 1712.3 um, with 20 um margins for the supply ring. These figures are
-computed by the flow's outline script from the netlist and are frozen with
-the RTL.
+(266,846 + 2,043,047) / 0.52 = 4.442 mm2. At aspect 1.6, rounded up to
+whole rows and sites, that is a core of 2665.0 x 1667.0 um (4.443 mm2) inside
+a die of 2705.3 x 1712.3 um (4.632 mm2), with 20 um margins for the supply
+ring. The flow's outline script computes these figures from the netlist, and
+they are frozen with the RTL.
 
 ========================================  ============================================================
 Item                                      Placement

@@ -136,7 +136,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-set eco_results [file join [file dirname $::env(RESULTS_DIR)] eco]
+set eco_results [file join [file dirname $::env(RESULTS_DIR)] $::env(SLS_ECO_VARIANT)]
 file mkdir $eco_results
 write_db $eco_results/5_route.odb
 write_sdc -no_timestamp $eco_results/5_route.sdc

@@ -16,3 +16,9 @@ signoff-01,6_final,-0.914,-58.3,-0.024,0,0,424604,sign-off extraction; 86 slew a
 exp1-grt,5_1_grt,0.10,0.00,0.10,0,not run,not measured,fitted wire model; margins 20% and 0.1 ns; pre-R13 RTL on the floorplan of run 1
 exp1-signoff,6_final,-0.554,-0.758,0.054,0,0,not measured,sign-off extraction of exp1; 2 setup ends at u_brk_bank1 A_WEN; 1 capacitance miss; 2 clock pins at 180 ps typical; no antenna net
 exp1-eco,5_4_eco,0.040,0.000,0.060,0,0,not measured,ECO on sign-off's extraction of exp1; 1 capacitance miss (315 fF on a hold delay cell); DRC and LVS not run
+place-06,3_place,-0.04,-0.05,not judged,not run,not run,not measured,frozen RTL 0bab43d; core 2665.0 x 1667.0 um at 52.0%
+cts-04,4_cts,0.12,0.00,0.10,not run,not run,not measured,frozen RTL; clock sink buffers none needed
+grt-04,5_1_grt,0.10,0.00,0.10,0,not run,436064,frozen RTL; fitted wire model
+final-02,6_final,-0.00,not measured,0.04,0,0,436064,frozen RTL routed; read on sign-off extraction in the ECO's first step (flow-mode SDC); no antenna net
+eco-02,5_4_eco,0.102,0.000,0.062,0,0,437940,ECO of final-02 (variant eco); 1 capacitance miss 68.6 fF at u_occ_bank1 A_DOUT[15]; signed design
+eco-03,5_4_eco,-0.120,-0.120,0.06,0,0,not measured,second ECO round (variant eco2) not used; a hold delay cell at a loader flop broke setup

@@ -2,8 +2,8 @@ include = "signoff/sls_engine.limits.toml"
 design = "design.json"
 patience = 3
 
-# The routed run is flow variant base and the ECO on it variant eco, which
-# is the design that is signed off. The ECO is timed on the base run.
+# The routed run is flow variant base, and the ECO on it is variant eco,
+# which is the design that is signed off.
 [vars]
 variant = "eco"
 work = "build/flow"

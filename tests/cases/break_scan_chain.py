@@ -13,12 +13,13 @@ with open(args.netlist) as source:
     text = source.read()
 
 if args.clock:
-    # first scan register clocked straight from the clk_core pin
-    register = re.search(r"sg13g2_sdf\w+\s+(\S+)\s*\([^;]*?\.CLK\(clk_core\)", text)
+    # first scan register on the clk_core pin or on a clk_core tree net
+    register = re.search(r"sg13g2_sdf\w+\s+(\S+)\s*\([^;]*?\.CLK\(([^()]*clk_core[^()]*)\)", text)
     if not register:
-        sys.exit("break_scan_chain: no scan register on the clk_core pin")
-    pin = text.index(".CLK(clk_core)", register.start())
-    text = text[:pin] + ".CLK(hclk)" + text[pin + len(".CLK(clk_core)"):]
+        sys.exit("break_scan_chain: no scan register on a clk_core net")
+    pin = text.index(".CLK(", register.start())
+    end = text.index(")", pin) + 1
+    text = text[:pin] + ".CLK(hclk)" + text[end:]
     change = f"moved {register.group(1)} to hclk"
 else:
     # swap the scan inputs of the first scan register and the one halfway down the file
