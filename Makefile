@@ -32,7 +32,7 @@ check:
 	$(MAKE) --no-print-directory check-withdrawn-selftest
 	$(MAKE) --no-print-directory check-xstate check-xstate-selftest
 
-# The signed design is the ECO on the routed run (flow variant eco). Add
+# The signed design is the second ECO round (flow variant eco2). Add
 # SIGNOFF_ARGS=--record to write its figures to runs/signoff.csv.
 signoff: eco
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

@@ -71,14 +71,19 @@ foreach inst [$block getInsts] {
 }
 puts "buffered $buffered SRAM outputs for capacitance"
 
-# last design-rule and timing misses, on the extracted wires
-repair_design_helper
-repair_timing_helper -setup -skip_buffer_removal
-repair_timing_helper -hold -skip_buffer_removal
+# Last design-rule and timing misses, on the extracted wires. A second round
+# on the first one's result runs with SLS_ECO_SCOPE = sram_outputs, which
+# keeps only the SRAM output buffers above, because its hold repair had put
+# a delay cell at a driver that fans out to the macros and broke setup.
+if {$::env(SLS_ECO_SCOPE) eq "full"} {
+    repair_design_helper
+    repair_timing_helper -setup -skip_buffer_removal
+    repair_timing_helper -hold -skip_buffer_removal
 
-# A delay cell that hold repair puts at a driver takes over its whole net,
-# which can break the load limit (a dlygate4sd3_1 on 315 fF was seen).
-repair_design_helper
+    # A delay cell that hold repair puts at a driver takes over its whole
+    # net, which can break the load limit (a dlygate4sd3_1 on 315 fF was seen).
+    repair_design_helper
+}
 
 # Cells that kept their size are locked while the new and resized ones are
 # legalized, so that no routed cell moves under its wires.

@@ -15,8 +15,7 @@ CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 GLOBAL_ROUTED_ODB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sls_engine/eco
-ECO_ROUTED_ODB := $(ECO_RESULTS)/5_route.odb
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sls_engine/eco2
 ECO_GDS := $(ECO_RESULTS)/6_final.gds
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -100,24 +99,33 @@ $(FINAL_GDS): $(ROUTED_ODB)
 	$(ORFS) do-gds
 	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(FLOW_RESULTS)/6_final.v --gds $@
 
-# ECO on the routed database, timed on sign-off's extraction of it and
-# finished as the flow variant eco, which is the design that is signed off
-ECO_PARASITICS := build/signoff/before-eco/parasitics
-
-$(ECO_PARASITICS)/slow_1p08V_125C.spef: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=base --out build/signoff/before-eco
-
+# ECO on the routed database in two rounds, each timed on sign-off's
+# extraction of the database before it. Round eco repairs design rules,
+# setup and hold. Round eco2 only buffers the SRAM outputs that the first
+# round's routing left over their limit. eco2 is the design that is signed off.
 $(eval $(call digest,eco,flow/eco.tcl flow/clock_sinks.tcl))
 
-$(ECO_ROUTED_ODB): $(ROUTED_ODB) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(DIGESTS)/eco.sha256
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SLS_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS) \
-	    SLS_ECO_VARIANT=eco
+define eco_round
+$(2)_PARASITICS := build/signoff/before-$(2)/parasitics
 
-$(ECO_GDS): $(ECO_ROUTED_ODB)
-	$(ORFS) FLOW_VARIANT=eco clean_finish
-	$(ORFS) FLOW_VARIANT=eco do-finish
-	$(ORFS) FLOW_VARIANT=eco do-gds
-	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(ECO_RESULTS)/6_final.v --gds $@
+$$($(2)_PARASITICS)/slow_1p08V_125C.spef: $(4)
+	signoff run $$(SIGNOFF_CONFIG) --only parasitics -D variant=$(1) --out build/signoff/before-$(2)
+
+$$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/$(2)/5_route.odb: $(4) $$($(2)_PARASITICS)/slow_1p08V_125C.spef \
+        $$(DIGESTS)/eco.sha256
+	$$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_$(2) \
+	    SLS_SPEF_DIR=$$(CURDIR)/$$($(2)_PARASITICS) SLS_ECO_VARIANT=$(2) SLS_ECO_SCOPE=$(3)
+
+$$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/$(2)/6_final.gds: $$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/$(2)/5_route.odb
+	$$(ORFS) FLOW_VARIANT=$(2) clean_finish
+	$$(ORFS) FLOW_VARIANT=$(2) do-finish
+	$$(ORFS) FLOW_VARIANT=$(2) do-gds
+	python3 scripts/check_withdrawn.py --netlist $$(SYNTH_NETLIST) \
+	    --netlist $$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/$(2)/6_final.v --gds $$@
+endef
+
+$(eval $(call eco_round,base,eco,full,$(FINAL_GDS)))
+$(eval $(call eco_round,eco,eco2,sram_outputs,$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/eco/6_final.gds))
 
 eco: $(ECO_GDS)
 

@@ -20,5 +20,7 @@ place-06,3_place,-0.04,-0.05,not judged,not run,not run,not measured,frozen RTL 
 cts-04,4_cts,0.12,0.00,0.10,not run,not run,not measured,frozen RTL; clock sink buffers none needed
 grt-04,5_1_grt,0.10,0.00,0.10,0,not run,436064,frozen RTL; fitted wire model
 final-02,6_final,-0.00,not measured,0.04,0,0,436064,frozen RTL routed; read on sign-off extraction in the ECO's first step (flow-mode SDC); no antenna net
-eco-02,5_4_eco,0.102,0.000,0.062,0,0,437940,ECO of final-02 (variant eco); 1 capacitance miss 68.6 fF at u_occ_bank1 A_DOUT[15]; signed design
-eco-03,5_4_eco,-0.120,-0.120,0.06,0,0,not measured,second ECO round (variant eco2) not used; a hold delay cell at a loader flop broke setup
+eco-02,5_4_eco,0.102,0.000,0.062,0,0,437940,first ECO round of final-02 (variant eco); 1 capacitance miss 68.6 fF at u_occ_bank1 A_DOUT[15]
+eco-03,5_4_eco,-0.120,-0.120,0.06,0,0,not measured,second round with every repair not used; a hold delay cell at a loader flop broke setup
+signoff-02,6_final,0.102,0.000,0.062,0,0,437940,whole sign-off of variant eco: 27 passed; open capacitance (68.6 fF at u_occ_bank1 A_DOUT[15]) and mutants (25/30 with the earlier bench); DRC and LVS clean; IR 0.11%; 21.6 mW
+eco-04,5_4_eco,0.102,0.000,0.062,0,0,not measured,second round with SRAM output buffers only (variant eco2); 1 output buffered and 2 nets routed; timing and electrical checks pass; signed design
