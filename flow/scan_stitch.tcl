@@ -150,9 +150,6 @@ foreach order $chains {
     incr index
 }
 
-# port buffers and scan wiring are new cells and nets
-global_connect
-
 # The flow buffered the ports before the chains were stitched, so a scan port
 # whose net now meets logic directly gets a buffer of its own beside the pin.
 # Wire estimates are made again first, since the stitching edited nets
@@ -184,3 +181,6 @@ foreach port [$block getBTerms] {
     incr port_buffers
 }
 utl::info FLW 944 "buffered $port_buffers scan ports after stitching"
+
+# port buffers and scan wiring are new cells and nets
+global_connect
