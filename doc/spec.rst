@@ -415,7 +415,10 @@ Fill cells go in after detailed routing, so that the antenna repair that
 follows routing finds room for its diodes. Scan ports are buffered after the
 chains are stitched.
 
-The last misses are mended by an ECO on the routed database, timed on
-sign-off's extraction of that database. Only new and resized cells are
-legalized, and only the nets on them are routed again. The ECO's result is
-the design that is signed off.
+The last misses are mended by an ECO on the routed database in two rounds,
+each timed on sign-off's extraction of the database before it. The first
+round repairs design rules, setup and hold. The second only buffers the SRAM
+outputs that the first round's routing left over their limit, because a full
+hold repair there put delay cells at drivers that fan out to the macros.
+Only new and resized cells are legalized, and only the nets on them are
+routed again. The second round's result is the design that is signed off.

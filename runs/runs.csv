@@ -24,3 +24,4 @@ eco-02,5_4_eco,0.102,0.000,0.062,0,0,437940,first ECO round of final-02 (variant
 eco-03,5_4_eco,-0.120,-0.120,0.06,0,0,not measured,second round with every repair not used; a hold delay cell at a loader flop broke setup
 signoff-02,6_final,0.102,0.000,0.062,0,0,437940,whole sign-off of variant eco: 27 passed; open capacitance (68.6 fF at u_occ_bank1 A_DOUT[15]) and mutants (25/30 with the earlier bench); DRC and LVS clean; IR 0.11%; 21.6 mW
 eco-04,5_4_eco,0.102,0.000,0.062,0,0,not measured,second round with SRAM output buffers only (variant eco2); 1 output buffered and 2 nets routed; timing and electrical checks pass; signed design
+signoff-03,6_final,0.102,0.000,0.062,0,0,437954,whole sign-off of variant eco2: SIGNOFF PASS; DRC and LVS clean; IR 0.11%; 21.6 mW; mutants 26/30

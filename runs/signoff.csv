@@ -4,16 +4,16 @@ sls_engine,bench_kflips_per_s,3575
 sls_engine,bench_occurrences_per_cycle,0.431
 sls_engine,bench_pick_cycles_max,9
 sls_engine,bench_write_cycles_max,6
-sls_engine,cell_area_um2,437940
+sls_engine,cell_area_um2,437954
 sls_engine,core_area_um2,4.44244e+06
 sls_engine,die_area_um2,4.63236e+06
 sls_engine,excepted_endpoints,4259
 sls_engine,exceptions,15
-sls_engine,hold_slack_ns,0.062434
+sls_engine,hold_slack_ns,0.0618
 sls_engine,max_delays_ns,10
 sls_engine,period_ns,10
-sls_engine,power_mw,21.6471
-sls_engine,setup_slack_ns,0.102064
+sls_engine,power_mw,21.6467
+sls_engine,setup_slack_ns,0.102191
 sls_engine,synth_cells,18287
 sls_engine,timed_endpoints,15872
-sls_engine,wire_length_um,1.97433e+06
+sls_engine,wire_length_um,1.97435e+06
