@@ -28,16 +28,21 @@ signoff-early: place
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check-function
 	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory check-outline-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/check-early
 	$(MAKE) --no-print-directory check-withdrawn-selftest
 	$(MAKE) --no-print-directory check-xstate check-xstate-selftest
 
-# The signed design is the second ECO round (flow variant eco2). Add
-# SIGNOFF_ARGS=--record to write its figures to runs/signoff.csv.
-signoff: eco
+# the signed variant, as the sign-off configuration names it; add
+# SIGNOFF_ARGS=--record to write its figures to runs/signoff.csv
+signoff: $(SIGNED_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check-scan check-scan-selftest check-xstate check-pins CHECKS_RESULTS=$(ECO_RESULTS)
-	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(ECO_RESULTS)/6_final.v --gds $(ECO_GDS)
+	$(MAKE) --no-print-directory check-outline
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(SIGNED_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-scan check-scan-selftest check-xstate check-pins CHECKS_RESULTS=$(SIGNED_RESULTS)
+	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(SIGNED_RESULTS)/6_final.odb \
+	    CLOCK_SPEF=$(CURDIR)/build/signoff/sls_engine/parasitics/slow_1p08V_125C.spef
+	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(SIGNED_RESULTS)/6_final.v --gds $(SIGNED_GDS)
 
 ci:
 	.ci/run
@@ -50,13 +55,13 @@ clean:
 HANDOFF := build/handoff
 
 .PHONY: handoff
-handoff: $(ECO_GDS)
+handoff: $(SIGNED_GDS)
 	mkdir -p $(HANDOFF)
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	cp $(ECO_RESULTS)/sls_engine_slow.lib $(ECO_RESULTS)/sls_engine.lef $(HANDOFF)/
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
-	cp $(ECO_RESULTS)/sls_engine_fast.lib $(HANDOFF)/
-	cp $(ECO_GDS) $(ECO_RESULTS)/6_final.v $(HANDOFF)/
+	$(ORFS) FLOW_VARIANT=$(SIGNED_VARIANT) do-generate_abstract CORNERS=slow
+	cp $(SIGNED_RESULTS)/sls_engine_slow.lib $(SIGNED_RESULTS)/sls_engine.lef $(HANDOFF)/
+	$(ORFS) FLOW_VARIANT=$(SIGNED_VARIANT) do-generate_abstract CORNERS=fast
+	cp $(SIGNED_RESULTS)/sls_engine_fast.lib $(HANDOFF)/
+	cp $(SIGNED_GDS) $(SIGNED_RESULTS)/6_final.v $(HANDOFF)/
 	cp build/signoff/sls_engine/parasitics/slow_1p08V_125C.spef build/signoff/sls_engine/parasitics/fast_1p32V_m40C.spef \
 	    build/signoff/sls_engine/parasitics/typ_1p20V_25C.spef $(HANDOFF)/
 	cp constraints/sls_engine.sdc constraints/sls_engine_func.sdc constraints/sls_engine_shift.sdc $(HANDOFF)/

@@ -39,12 +39,20 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # synthesis
+# ABC_AREA selects the script that maps for delay here; the default missed a
+# 7 ns clock on this kit by over a nanosecond. ABC's buffers are removed,
+# since the placer and repair buffer by distance anyway.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1
 
-# floorplan; the outline comes from build/flow/outline.mk, written by flow/outline.tcl from the netlist
--include $(WORK_HOME)/outline.mk
+# floorplan
+# The outline was fixed at RTL freeze from 52% starting utilization (the
+# floorplan section of the specification derives it). flow/outline.tcl checks
+# the synthesized netlist against it and fails when it would move.
+export CORE_AREA = 20.160 22.680 2685.120 1689.660
+export DIE_AREA = 0.000 0.000 2705.280 1712.340
+-include $(WORK_HOME)/start_area.mk
 export SLS_UTILIZATION = 0.52
 export SLS_ASPECT = 1.6
 export SLS_DIE_MARGIN = 20
@@ -60,20 +68,30 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/halos.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Metal1 holds the rails and the cells' own pins, so signals start on Metal2.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
+# The logic is packed to 60% in each bin, under the platform's 65%, to leave
+# routing room in the corridors that the forwarding buses share with the
+# macro pins. The two figures were not compared in a run.
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export SLS_CAPTURE_DISTANCE = 60
 export POST_RESIZE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Repairs aim past zero, because the flow's estimate and sign-off's
+# extraction differ by that much on this block. A hold margin of 0.03 ns
+# was seen to leave nothing at sign-off.
 export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN = 0.10
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# The stock per-stage timing reports take long with two corners loaded, and
+# every stage hook prints its own.
 export SKIP_REPORT_METRICS = 1
 
 # The clock tree, routing and finishing settings stand in their own file, so

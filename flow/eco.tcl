@@ -12,7 +12,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
+# plain fill out, decap kept
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+        odb::dbInst_destroy $inst
+    }
+}
 
 # The detailed placer's grid is built by check_placement. Without it the
 # first insert_buffer of the session stops with a floating-point exception.
@@ -36,54 +41,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
-# An SRAM output over its 0.064 pF limit gets a buffer beside the pin that
-# takes over every load, so the macro drives only the stub.
-set sram_cap_target 0.060
-set buffered 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set load 0.0
-        foreach scene [sta::scenes] {
-            set load [expr {max($load, [sta::capacitance_sta_ui [[get_nets [$net getName]] capacitance $scene max]])}]
-        }
-        if {$load <= $sram_cap_target} {
-            continue
-        }
-        set loads {}
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal]} {
-                lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-            }
-        }
-        lassign [$iterm getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $loads \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name sram_load_buffer_$buffered -net_name sram_load_net_$buffered
-        incr buffered
-    }
-}
-puts "buffered $buffered SRAM outputs for capacitance"
+# last design-rule and timing misses, on the extracted wires
+repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
+source [file join [file dirname [info script]] macro_inputs.tcl]
+repair_timing_helper -hold -skip_buffer_removal
 
-# Last design-rule and timing misses, on the extracted wires. A second round
-# on the first one's result runs with SLS_ECO_SCOPE = sram_outputs, which
-# keeps only the SRAM output buffers above, because its hold repair had put
-# a delay cell at a driver that fans out to the macros and broke setup.
-if {$::env(SLS_ECO_SCOPE) eq "full"} {
-    repair_design_helper
-    repair_timing_helper -setup -skip_buffer_removal
-    repair_timing_helper -hold -skip_buffer_removal
-
-    # A delay cell that hold repair puts at a driver takes over its whole
-    # net, which can break the load limit (a dlygate4sd3_1 on 315 fF was seen).
-    repair_design_helper
-}
+# A delay cell that hold repair puts at a driver takes over its whole net,
+# which can break the load limit (a dlygate4sd3_1 on 315 fF was seen).
+repair_design_helper
 
 # Cells that kept their size are locked while the new and resized ones are
 # legalized, so that no routed cell moves under its wires.

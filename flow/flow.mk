@@ -7,7 +7,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FL
 KIT_STAMP := build/kit.stamp
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 SYNTH_ODB := $(FLOW_RESULTS)/1_synth.odb
-OUTLINE := $(FLOW_WORK)/outline.mk
+OUTLINE := $(FLOW_WORK)/start_area.mk
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 GLOBAL_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
@@ -15,8 +15,13 @@ CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 GLOBAL_ROUTED_ODB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sls_engine/eco2
-ECO_GDS := $(ECO_RESULTS)/6_final.gds
+
+# the signed design is the flow variant that the sign-off configuration names
+SIGNED_VARIANT := $(shell sed -n 's/^variant *= *"\(.*\)"$$/\1/p' signoff/sls_engine.toml)
+SIGNED_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sls_engine/$(SIGNED_VARIANT)
+SIGNED_GDS := $(SIGNED_RESULTS)/6_final.gds
+ECO_RESULTS := $(SIGNED_RESULTS)
+ECO_GDS := $(SIGNED_GDS)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/scan_replace.tcl flow/pins.tcl flow/floorplan.tcl flow/halos.tcl flow/pdn.tcl \
@@ -40,10 +45,10 @@ endef
 $(eval $(call digest,kit,scripts/kit_release.sh))
 $(eval $(call digest,synth,flow/config.mk constraints/sls_engine.sdc design.json $(RTL_FILES)))
 $(eval $(call digest,floorplan,$(FLOORPLAN_SCRIPTS) flow/scan_common.tcl))
-$(eval $(call digest,place,flow/scan_stitch.tcl flow/scan_common.tcl flow/connect_supplies.tcl flow/place_repair.tcl \
+$(eval $(call digest,place,flow/post_global_place.tcl flow/place_capture.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/connect_supplies.tcl flow/place_repair.tcl \
                            flow/layer_rc.tcl))
-$(eval $(call digest,cts,flow/route.mk flow/post_cts.tcl flow/clock_sinks.tcl))
-$(eval $(call digest,global_route,flow/post_global_route.tcl))
+$(eval $(call digest,cts,flow/route.mk flow/post_cts.tcl flow/clock_sinks.tcl flow/macro_inputs.tcl))
+$(eval $(call digest,global_route,flow/post_global_route.tcl flow/macro_inputs.tcl))
 
 # run-time platform
 kit: $(KIT_STAMP)
@@ -59,7 +64,18 @@ $(SYNTH_ODB): $(KIT_STAMP) $(DIGESTS)/synth.sha256
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 $(OUTLINE): $(SYNTH_ODB) $(DIGESTS)/floorplan.sha256
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	$(MAKE) --no-print-directory check-outline
+
+# the fixed outline against the synthesized netlist at 52% starting utilization,
+# and a core 40 um narrower that must fail
+.PHONY: check-outline check-outline-selftest
+check-outline:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=check_outline
+
+check-outline-selftest: $(SYNTH_ODB)
+	! $(MAKE) --no-print-directory check-outline CORE_AREA="20.160 22.680 2645.280 1689.660"
+	grep -q 'FLW-0911.*starting utilization' $(FLOW_WORK)/logs/ihp-sg13g2/sls_engine/base/check_outline.log
+	$(MAKE) --no-print-directory check-outline
 
 floorplan: $(FLOORPLAN_ODB)
 
@@ -88,7 +104,9 @@ $(GLOBAL_ROUTED_ODB): $(CTS_ODB) $(DIGESTS)/global_route.sha256
 
 route: $(ROUTED_ODB)
 
-$(ROUTED_ODB): $(GLOBAL_ROUTED_ODB)
+$(eval $(call digest,route,flow/decap.tcl))
+
+$(ROUTED_ODB): $(GLOBAL_ROUTED_ODB) $(DIGESTS)/route.sha256
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FINAL_GDS)
@@ -99,35 +117,26 @@ $(FINAL_GDS): $(ROUTED_ODB)
 	$(ORFS) do-gds
 	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(FLOW_RESULTS)/6_final.v --gds $@
 
-# ECO on the routed database in two rounds, each timed on sign-off's
-# extraction of the database before it. Round eco repairs design rules,
-# setup and hold. Round eco2 only buffers the SRAM outputs that the first
-# round's routing left over their limit. eco2 is the design that is signed off.
-$(eval $(call digest,eco,flow/eco.tcl flow/clock_sinks.tcl))
+# ECO on the routed database, timed on sign-off's own extraction of it
+$(eval $(call digest,eco,flow/eco.tcl flow/clock_sinks.tcl flow/macro_inputs.tcl))
 
-define eco_round
-$(2)_PARASITICS := build/signoff/before-$(2)/parasitics
+ECO_VARIANT_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sls_engine/eco
+ECO_PARASITICS := build/signoff/before-eco/parasitics
 
-$$($(2)_PARASITICS)/slow_1p08V_125C.spef: $(4)
-	signoff run $$(SIGNOFF_CONFIG) --only parasitics -D variant=$(1) --out build/signoff/before-$(2)
+$(ECO_PARASITICS)/slow_1p08V_125C.spef: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=base --out build/signoff/before-eco
 
-$$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/$(2)/5_route.odb: $(4) $$($(2)_PARASITICS)/slow_1p08V_125C.spef \
-        $$(DIGESTS)/eco.sha256
-	$$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_$(2) \
-	    SLS_SPEF_DIR=$$(CURDIR)/$$($(2)_PARASITICS) SLS_ECO_VARIANT=$(2) SLS_ECO_SCOPE=$(3)
+$(ECO_VARIANT_RESULTS)/5_route.odb: $(FINAL_GDS) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(DIGESTS)/eco.sha256
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    SLS_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS) SLS_ECO_VARIANT=eco
 
-$$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/$(2)/6_final.gds: $$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/$(2)/5_route.odb
-	$$(ORFS) FLOW_VARIANT=$(2) clean_finish
-	$$(ORFS) FLOW_VARIANT=$(2) do-finish
-	$$(ORFS) FLOW_VARIANT=$(2) do-gds
-	python3 scripts/check_withdrawn.py --netlist $$(SYNTH_NETLIST) \
-	    --netlist $$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/$(2)/6_final.v --gds $$@
-endef
+$(ECO_VARIANT_RESULTS)/6_final.gds: $(ECO_VARIANT_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco clean_finish
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(ECO_VARIANT_RESULTS)/6_final.v --gds $@
 
-$(eval $(call eco_round,base,eco,full,$(FINAL_GDS)))
-$(eval $(call eco_round,eco,eco2,sram_outputs,$(FLOW_WORK)/results/ihp-sg13g2/sls_engine/eco/6_final.gds))
-
-eco: $(ECO_GDS)
+eco: $(ECO_VARIANT_RESULTS)/6_final.gds
 
 # The flow's wire model, fitted to sign-off's extraction of a routed run. It
 # is regenerated by hand when the extraction rules or the routing change.
@@ -179,6 +188,10 @@ check-floorplan-selftest:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/misplace_macro.tcl RUN_LOG_NAME_STEM=misplace_macro \
 	    SLS_CHECK_ODB=$(PLACED_ODB) SLS_BAD_ODB=$(CURDIR)/build/tests/misplaced.odb
 	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CURDIR)/build/tests/misplaced.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/move_capture.tcl RUN_LOG_NAME_STEM=move_capture \
+	    SLS_CHECK_ODB=$(PLACED_ODB) SLS_BAD_ODB=$(CURDIR)/build/tests/far_capture.odb
+	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CURDIR)/build/tests/far_capture.odb
+	grep -q '^FAIL read_capture' $(FLOW_WORK)/logs/ihp-sg13g2/sls_engine/base/check_floorplan.log
 
 # insertion delay and skew at the slow corner, on the tree as built or a later database
 CLOCK_ODB ?= $(CTS_ODB)
@@ -197,8 +210,8 @@ check-clocks-selftest:
 
 # the routed picture in the documents, from the signed design's signal layers
 routed-picture:
-	test -f $(ECO_GDS)
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO_GDS) -rd out=doc/layout.png -rd width=1000
+	test -f $(SIGNED_GDS)
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(SIGNED_GDS) -rd out=doc/layout.png -rd width=1000
 
 layout-picture:
 	test -f $(PLACED_ODB)

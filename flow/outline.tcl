@@ -17,10 +17,8 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
+set start_area [expr {$cell_area + $macro_area}]
 
-set utilization $::env(SLS_UTILIZATION)
-set aspect $::env(SLS_ASPECT)
-set margin $::env(SLS_DIE_MARGIN)
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
@@ -30,28 +28,40 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# The height is rounded to whole rows and the width to whole sites, both
-# upwards, so the utilization stays at or just under the target.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt($core_area * $aspect)}]
-set height [expr {$width / $aspect}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+# outline derived as at RTL freeze, height in whole rows and width in whole sites
+set utilization $::env(SLS_UTILIZATION)
+set aspect $::env(SLS_ASPECT)
+set derived_area [expr {$start_area / $utilization}]
+set derived_height [expr {ceil(sqrt($derived_area * $aspect) / $aspect / $row_height) * $row_height}]
+set derived_width [expr {ceil($derived_area / $derived_height / $site_width) * $site_width}]
 
-# margins on the site grid, so the core needs no snapping
-set margin_x [expr {ceil($margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($margin / $row_height) * $row_height}]
-set core_box [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
-set die_box [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set width [expr {$core_right - $core_left}]
+set height [expr {$core_top - $core_bottom}]
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
 
-set out [open $::env(WORK_HOME)/outline.mk w]
-puts $out "# standard cells $cells, [format %.0f $cell_area] um2; macros [format %.0f $macro_area] um2"
-puts $out [format "# core %.1f x %.1f um, utilization %.4f" $width $height \
-    [expr {($cell_area + $macro_area) / ($width * $height)}]]
-puts $out "export CORE_AREA = $core_box"
-puts $out [format "export SLS_START_AREA = %.0f" [expr {$cell_area + $macro_area}]]
-puts $out "export DIE_AREA = $die_box"
+set failures {}
+if {abs($width - $derived_width) > $site_width / 2 || abs($height - $derived_height) > $row_height / 2} {
+    lappend failures [format "the netlist now gives a core of %.2f x %.2f um" $derived_width $derived_height]
+}
+set start [expr {$start_area / ($width * $height)}]
+if {abs($start - $utilization) > 0.005} {
+    lappend failures [format "starting utilization %.2f%% against %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+}
+if {abs($width / $height - $aspect) > 0.01} {
+    lappend failures [format "core aspect %.3f against %.1f" [expr {$width / $height}] $aspect]
+}
+if {$die_left > $core_left || $die_bottom > $core_bottom || $die_right < $core_right || $die_top < $core_top} {
+    lappend failures "the die does not hold the core"
+}
+
+# the placed-design check reads the starting area from here
+set out [open $::env(WORK_HOME)/start_area.mk w]
+puts $out [format "export SLS_START_AREA = %.0f" $start_area]
 close $out
 
-utl::info FLW 910 [format "outline: %d cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-    $cells $cell_area $macro_area $width $height]
+utl::info FLW 910 [format "outline: %d cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, starting utilization %.2f%%" \
+    $cells $cell_area $macro_area $width $height [expr {100 * $start}]]
+if {[llength $failures]} {
+    utl::error FLW 911 "outline moved: [join $failures {; }]"
+}

@@ -48,8 +48,11 @@ puts "buffered $buffered SRAM inputs for slew"
 detailed_placement
 estimate_parasitics -placement
 
-# setup, then hold at both corners
+# setup, then hold at both corners, the SRAM inputs first
 repair_timing_helper -setup
+source [file join [file dirname [info script]] macro_inputs.tcl]
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -7,6 +7,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
+source [file join [file dirname [info script]] macro_inputs.tcl]
 repair_timing_helper -hold -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_global_route.rpt

@@ -157,6 +157,39 @@ if {[info exists ::env(SLS_CHECK_LEGAL)] && !$::env(SLS_CHECK_LEGAL)} {
 }
 verdict keepouts $problems
 
+# read capture: the register behind every used SRAM output stands within
+# SLS_CAPTURE_DISTANCE of its pin
+set reach [expr {round($::env(SLS_CAPTURE_DISTANCE) * $dbu)}]
+set problems {}
+set captures 0
+set farthest 0
+foreach store [dict keys $macro] {
+    foreach iterm [[dict get $macro $store] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[[$load getMTerm] getName] ne "D"} {
+                lappend problems "$store/[[$iterm getMTerm] getName] drives [[[$load getInst] getMaster] getName]"
+                continue
+            }
+            lassign [$load getAvgXY] found load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            set farthest [expr {max($farthest, $distance)}]
+            incr captures
+            if {$distance > $reach} {
+                lappend problems "[[$load getInst] getName] [um $distance] um from $store/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+verdict read_capture $problems "($captures registers, farthest [um $farthest] um)"
+
 # pins: load stream on the west edge below the literal pair, the rest on the
 # south span
 set lit_bottom [[[dict get $macro u_lit_bank1] getBBox] yMin]

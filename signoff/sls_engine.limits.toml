@@ -91,3 +91,15 @@ max = 12
 [[goal]]
 figure = "bench_write_cycles_max"
 max = 7
+
+# outline fixed at RTL freeze: 1.6:1 core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4632000
+max = 4632700
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.59
+max = 1.61

@@ -2,10 +2,10 @@ include = "signoff/sls_engine.limits.toml"
 design = "design.json"
 patience = 3
 
-# The routed run is flow variant base, and the two ECO rounds on it are
-# variants eco and eco2. The second round is the design that is signed off.
+# The routed run is flow variant base and its ECO is variant eco, the design
+# that is signed off. make signoff builds the variant named here.
 [vars]
-variant = "eco2"
+variant = "eco"
 work = "build/flow"
 
 [files]
