@@ -33,10 +33,13 @@ check:
 	$(MAKE) --no-print-directory check-withdrawn-selftest
 	$(MAKE) --no-print-directory check-xstate check-xstate-selftest
 
-# the signed variant, as the sign-off configuration names it; add
-# SIGNOFF_ARGS=--record to write its figures to runs/signoff.csv
+# The signed variant, as the sign-off configuration names it. The hand-off
+# views come first, because sign-off compares the committed ones with them.
+# Add SIGNOFF_ARGS=--record to write the figures to runs/signoff.csv.
 signoff: $(SIGNED_GDS)
+	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory check-block-model check-block-model-selftest
 	$(MAKE) --no-print-directory check-outline
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(SIGNED_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-scan check-scan-selftest check-xstate check-pins CHECKS_RESULTS=$(SIGNED_RESULTS)
@@ -50,20 +53,4 @@ ci:
 clean:
 	rm -rf build/*
 
-# hand-off views; each timing view is written in a session with one corner
-# loaded, because with several the fast view takes the slow clock-to-output
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: $(SIGNED_GDS)
-	mkdir -p $(HANDOFF)
-	$(ORFS) FLOW_VARIANT=$(SIGNED_VARIANT) do-generate_abstract CORNERS=slow
-	cp $(SIGNED_RESULTS)/sls_engine_slow.lib $(SIGNED_RESULTS)/sls_engine.lef $(HANDOFF)/
-	$(ORFS) FLOW_VARIANT=$(SIGNED_VARIANT) do-generate_abstract CORNERS=fast
-	cp $(SIGNED_RESULTS)/sls_engine_fast.lib $(HANDOFF)/
-	cp $(SIGNED_GDS) $(SIGNED_RESULTS)/6_final.v $(HANDOFF)/
-	cp build/signoff/sls_engine/parasitics/slow_1p08V_125C.spef build/signoff/sls_engine/parasitics/fast_1p32V_m40C.spef \
-	    build/signoff/sls_engine/parasitics/typ_1p20V_25C.spef $(HANDOFF)/
-	cp constraints/sls_engine.sdc constraints/sls_engine_func.sdc constraints/sls_engine_shift.sdc $(HANDOFF)/
-	cp scripts/kit_release.sh $(HANDOFF)/
-	python3 scripts/check_withdrawn.py --netlist $(HANDOFF)/6_final.v --gds $(HANDOFF)/6_final.gds
+include flow/handoff.mk

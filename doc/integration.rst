@@ -1,72 +1,396 @@
 Integration notes
 =================
 
-`sls_engine` is delivered as a hard macro. The coprocessor carries two of
-them, each with its own problem-memory stream and its own bus slave. This
-document gives what the chip integration needs beyond the Interface
-document.
+`sls_engine` is delivered as a hard macro, and the coprocessor carries two
+instances of it, each with its own problem-memory stream and its own bus
+slave. These notes give what the chip integration needs beyond the Interface
+document. The figures are those of the signed design, flow variant ``eco2``,
+and each table names the run that measured them.
 
 Views
 -----
 
-``make handoff`` writes the views to ``build/handoff`` from the final
-database.
+``make handoff`` builds every view into ``build/handoff`` from the signed
+database, which is the flow variant that the sign-off configuration names,
+and then checks them. It reads the database as it stands and starts no flow
+stage, so the design must have been built first (``make eco``). The netlist
+and the parasitics come from sign-off's own export and extraction of that
+database, which ``make handoff`` runs with its logs in
+``build/signoff/handoff``.
 
-=====================  ==============================================================
-View                   Contents
-=====================  ==============================================================
-GDS                    the routed layout, with the kit's SRAM cells referenced
-LEF abstract           pins on the south and west edges, obstructions up to Metal5
-Liberty                one file for the slow and one for the fast corner, each written
-                       in a session with that corner alone
-netlist                the final Verilog netlist, scan chains stitched
-SPEF                   parasitics of the final layout
-SDC                    the common constraints and the files for the ``func`` and
-                       ``shift`` modes
-kit release script     builds the run-time platform without the withdrawn macro
-=====================  ==============================================================
+==============================  =====================================================================
+File                            Contents
+==============================  =====================================================================
+``sls_engine.gds``              the final layout, SRAM macros included
+``sls_engine.v``                the final netlist with the eight scan chains stitched, as sign-off
+                                exports it from the database: the flow's ``6_final.v`` with the 164
+                                antenna diodes that the parasitics name
+``sls_engine.lef``              abstract with the signal pins, the supply straps as the `VDD` and
+                                `VSS` pins, and obstructions over the block on Metal1 to Metal5
+``sls_engine_<corner>.lib``     timing view at each sign-off corner (``slow_1p08V_125C``,
+                                ``typ_1p20V_25C``, ``fast_1p32V_m40C``), each written in a session
+                                with that corner alone, one view for both modes
+``sls_engine_<corner>.spef``    sign-off's extraction of the final layout at each corner
+``sls_engine_func.sdc``,        the block's constraints of each mode, written out whole with all
+``sls_engine_shift.sdc``        three corners loaded, so they source nothing
+``pin_order.rst``               the pin order by edge, equal to the Pin order document
+``kit_release.sh``              the script that builds the released kit without the withdrawn macro
+``manifest.csv``                every view above with its source, corner, size and sha256
+==============================  =====================================================================
 
-The chip must be built from the released kit, with the same release script,
-so that no view refers to the withdrawn 2048x64 macro.
+The abstract and the three timing views are also committed in ``views/``,
+and sign-off's rebuilt check holds them equal to the ones in
+``build/handoff``. The netlist, GDS and parasitics are not committed.
 
-Clocks and budgets
-------------------
+=========================================  ==================================================================
+Target                                     Effect
+=========================================  ==================================================================
+``make handoff``                           builds the views and the manifest, then runs the two checks below
+``make check-handoff-withdrawn``           the withdrawn 2048x64 macro in no view: GDS, netlist, LEF,
+                                           Liberty, SPEF, SDC and pin order
+``make check-handoff-views``               OpenROAD reads the abstract and OpenSTA each timing view and
+                                           each SDC without a warning, with the netlist's ports on each
+``make views``                             copies the built abstract and timing views into ``views/``
+``make check-block-model``                 the timing views against flat timing, see below
+``make check-block-model-selftest``        the typical view in place of the fast one must fail that check
+``make check-withdrawn-views-selftest``    a LEF and a Liberty file that hold the withdrawn macro must fail
+``make check-handoff-views-selftest``      a timing view that draws a warning must fail the read
+=========================================  ==================================================================
+
+The chip must be built from the released kit with ``kit_release.sh``, so
+that no view of the chip refers to the withdrawn macro.
+
+Outline and pins
+----------------
+
+The die measures 2705.28 by 1712.34 um, a whole number of Metal2 tracks
+(5,636 at 0.48 um) and of rows (453 at 3.78 um, which is also 4,077 Metal3
+tracks at 0.42 um). Pins sit on the west and south edges only. The load
+stream occupies the west edge from y = 742.14 to 856.38 um on Metal3, with
+pins of 0.72 by 0.20 um. The bus, interrupt, clock, reset and scan pins
+occupy the south edge from x = 1184.16 to 1521.12 um on Metal2, with pins of
+0.20 by 1.00 um. The Pin order document lists every pin. Each input pin
+feeds a buffer or a hold delay cell inside the block, but for
+``ahb_trans[0]``, which the slave does not read, and each output pin is
+driven by a buffer.
+
+Placement of the two instances
+------------------------------
+
+An instance may be placed in R0, MY, MX or R180, never turned by 90
+degrees, because its pins, tracks and straps keep their layer directions only
+under a mirror. R0 and MY keep the bus, clock and reset pins on the south
+edge, and MY moves the load stream to the east edge. Two instances side by
+side, one in R0 and one in MY, can turn their load edges towards each other,
+with the two problem-memory blocks between them, or away from each other,
+and both keep their bus spans on the south side.
+
+The origin must lie on the chip's track grid (multiples of 0.48 um in x and
+0.42 um in y) and on its row grid, so that every pin stays on a track in any
+of these orientations.
+
+The budgets assume that the problem-memory block sits against the load edge
+and the fabric bridge and clock sources against the south span, so that the
+wires to the pins belong to the far end's share of each budget. The north
+and east edges have no pins and may face anything.
+
+The abstract obstructs Metal1 to Metal5 over the block up to the supply ring,
+and leaves a strip of 3.66 um on the east and 6.18 um on the north edge with
+nothing in it. Chip cells should keep a halo of 10 um from the pin edges, as
+the block keeps from its own SRAM pins, so that the buffers at the pins have
+room. Two instances either abut or stand at least 14 um apart, because rows
+narrower than that beside a macro get no tap cell. Over the block, TopMetal1
+and TopMetal2 hold only the block's straps, which are its supply pins. Chip
+signals may cross the block on those layers between the straps, and the chip
+grid must either join the straps or stay clear of them.
+
+Clocks
+------
 
 `clk_core` runs at 100 MHz and `hclk` at 50 MHz, asynchronous to each other.
-Both clock pins sit at the middle of the south edge. The block's trees are
-built to at most 3.0 ns of insertion delay on `clk_core` and 2.7 ns on
-`hclk`, with skew within 0.6 ns, the same figures as the problem-memory block
-and the fabric bridge, so the chip's trees can be balanced at the block pins.
+Both pins lie at the middle of the south edge (x = 1349.76 and 1352.64 um).
+The insertion delays below are late arrivals at the slow corner with the 5%
+derates, driven at the pin by an `sg13g2_buf_4`, against limits of 3.0 ns on
+`clk_core` and 2.7 ns on `hclk` and a skew limit of 0.6 ns. The macro clock
+pins are counted apart from the registers.
 
-The port budgets assume the far end launches and captures on the same clock
-edge as the block's mean register clock arrival.
+========  =====================  ==========  ===============================  ==================================
+Clock     Sinks                  Count       Arrival                          Run
+========  =====================  ==========  ===============================  ==================================
+clk_core  registers              2,814       2.039 to 2.425 ns, mean 2.193    clock report on ``eco2``, sign-off's
+                                                                              slow extraction
+                                                                              (``runs/signoff-03.rst``)
+clk_core  macro clock pins       15          2.094 to 2.369 ns, mean 2.212    same
+clk_core  all                    2,829       insertion 2.425 ns, skew 0.385   same
+hclk      registers              162         0.954 to 1.056 ns, mean 0.998    same
+hclk      all                    162         insertion 1.056 ns, skew 0.102   same
+========  =====================  ==========  ===============================  ==================================
 
-=====================  ====================  =====================
-Ports                  Input delay (max)     Output delay (max)
-=====================  ====================  =====================
-load stream            4.5 ns                5.0 ns on `ld_ready`
-bus and interrupt      8 ns                  10 ns
-scan, in shift         40% of 40 ns          40% of 40 ns
-=====================  ====================  =====================
+The macro clock pins arrive 0.019 ns after the registers' mean on average,
+although the specification lets them run up to 0.3 ns ahead. By bank they
+are:
 
-Every input is timed with an `sg13g2_buf_4` driver and every output with a
-20 fF load.
+=====================================  ==============  ===========================
+Macro clock pins                       Arrival         Run
+=====================================  ==============  ===========================
+``u_lit_bank0/1`` A_CLK                2.219, 2.220    clock report on ``eco2``
+``u_occ_bank0/1`` A_CLK                2.151, 2.151    same
+``u_cst_bank0`` A_CLK, B_CLK           2.117, 2.117    same
+``u_cst_bank1`` A_CLK, B_CLK           2.234, 2.234    same
+``u_uns`` A_CLK, B_CLK                 2.273, 2.314    same
+``u_ofs`` A_CLK                        2.101           same
+``u_brk_bank0`` A_CLK, B_CLK           2.212, 2.094    same
+``u_brk_bank1`` A_CLK, B_CLK           2.369, 2.369    same
+=====================================  ==============  ===========================
 
-Resets and test
----------------
+The timing views carry the tree as clock-tree-path arcs on each clock pin,
+for the chip's tree to allow for. These figures have no derate and assume a
+sharp edge at the pin. The pin capacitance includes the wire from the pin to
+the first tree buffers, 0.11 pF on `clk_core` at the slow corner, which the
+chip's clock driver must drive.
 
-Both resets are active low and asynchronous at assertion. Each must be held
-for at least 100 ns, and either may be asserted alone. The fabric must not
-expect a bus transfer to complete while `hresetn` is low. In `scan_mode` the
-reset synchronizers are bypassed and the SRAMs are disabled. The eight scan
-chains (seven on `clk_core`, one on `hclk`) shift at 25 MHz on both clock
-pins, with `scan_en` and `scan_mode` held at 1.
+========  ================  ==========================  ===============  =========================
+Clock     Corner            Tree, min to max (rise)     Pin load         Run
+========  ================  ==========================  ===============  =========================
+clk_core  slow_1p08V_125C   1.666 to 2.036 ns           0.142 pF         ``make handoff`` on ``eco2``
+clk_core  typ_1p20V_25C     1.076 to 1.334 ns           0.133 pF         same
+clk_core  fast_1p32V_m40C   0.760 to 0.937 ns           0.124 pF         same
+hclk      slow_1p08V_125C   0.711 to 0.809 ns           0.074 pF         same
+hclk      typ_1p20V_25C     0.463 to 0.525 ns           0.072 pF         same
+hclk      fast_1p32V_m40C   0.319 to 0.364 ns           0.070 pF         same
+========  ================  ==========================  ===============  =========================
+
+Port budgets
+------------
+
+The budgets are those of the block's constraints. Every input is driven by
+an `sg13g2_buf_4` and every output loaded with 20 fF. The budgets count from
+the clock arrival at the block's reference register, the register nearest the
+mean arrival of its clock, so the far end must launch and capture on the same
+clock edge as that register. The SDC files in the hand-off name one
+reference register per clock, the one nearest the mean at all three corners,
+and give port slacks within 5 ps of sign-off's, which takes the nearest
+register at each corner.
+
+=========================================  ==============  ==============  =======
+Ports                                      Input delay     Output delay    Mode
+=========================================  ==============  ==============  =======
+``ld_valid``, ``ld_last``, ``ld_data``     0 to 4.5 ns                     func
+``ld_ready``                                               0 to 5.0 ns     func
+``ahb_sel``, ``ahb_addr``, ``ahb_trans``,  0 to 8.0 ns                     func
+``ahb_write``, ``ahb_size``,
+``ahb_wdata``, ``ahb_ready``
+``ahb_readyout``, ``ahb_resp``,                            0 to 10.0 ns    func
+``ahb_rdata``, ``irq``
+``scan_in``                                0 to 16 ns                      shift
+``scan_out``                                               0 to 16 ns      shift
+=========================================  ==============  ==============  =======
+
+Chains 0 to 6 and their scan ports count from `clk_core`, chain 7 from
+`hclk`. The reference registers arrive as follows.
+
+========  ================  =====================================  ===============  ===========================
+Clock     Corner            Reference register                     Early, late      Run
+========  ================  =====================================  ===============  ===========================
+clk_core  slow_1p08V_125C   ``u_search.u_assign.read_data[13]``    1.984, 2.193 ns  ``make check-block-model``
+                                                                                    on ``eco2``
+clk_core  fast_1p32V_m40C   ``u_search.u_init.draw_count[3]``      0.869, 0.960 ns  same
+hclk      slow_1p08V_125C   ``u_ahb.seed[9]``                      0.901, 0.996 ns  same
+hclk      fast_1p32V_m40C   ``u_ahb.seed[9]``                      0.387, 0.428 ns  same
+========  ================  =====================================  ===============  ===========================
+
+The slack left on each port group at sign-off, timed flat on the final
+netlist with sign-off's extraction, is given below in ns. These equal
+sign-off's own figures for the same paths to within 1 ps.
+
+========  =========  ==============  =============  ==============  =============  ==================================
+Mode      Group      Setup, slow     Hold, slow     Setup, fast     Hold, fast     Run
+========  =========  ==============  =============  ==============  =============  ==================================
+func      load in    0.838           0.387          3.516           0.096          ``make check-block-model`` on
+                                                                                   ``eco2``, flat
+func      ld_ready   3.351           1.107          4.171           0.406          same
+func      AHB in     9.423           0.360          10.646          0.106          same
+func      AHB, irq   5.184           0.704          7.864           0.247          same
+shift     scan in    22.115          0.267          22.867          0.068          same
+shift     scan out   22.245          0.526          23.070          0.156          same
+========  =========  ==============  =============  ==============  =============  ==================================
+
+Block model and flat timing
+---------------------------
+
+``make check-block-model`` times a one-instance top through the timing
+views and, flat, the final netlist with its parasitics, at the slow and fast
+corners in both modes. The timing views are written from the flow's own mode
+of the constraints, in which `scan_en` and `scan_mode` are free, so one view
+holds the arcs of both modes, and the top keeps the block's mode exceptions
+(no path from the scan inputs in func, none from the load stream and the bus
+in shift). The flat way reads the block's own constraints. The
+top gets the same budgets as plain delays, offset by the reference
+register's arrival as the flat timing takes it, late for the max delays and
+early for the min delays, and the check times the netlist once more with
+those plain delays to show that they give the flat figures again. It fails
+when a figure is missing or when the model lies more than 0.20 ns from flat
+timing, 2% of the `clk_core` period, which is the bound that sign-off's
+record check allows a slack to move.
+
+=========  =========  ==============  =============  ==============  =============  ==================================
+Mode       Group      Setup, slow     Hold, slow     Setup, fast     Hold, fast     Run
+=========  =========  ==============  =============  ==============  =============  ==================================
+func       load in    +0.187          +0.182         +0.095          +0.057         ``make check-block-model`` on
+                                                                                    ``eco2``, model minus flat
+func       ld_ready   +0.101          -0.091         +0.018          -0.016         same
+func       AHB in     +0.038          +0.131         +0.022          +0.054         same
+func       AHB, irq   +0.087          +0.036         +0.025          +0.010         same
+shift      scan in    +0.004          +0.187         +0.013          +0.060         same
+shift      scan out   +0.084          -0.092         +0.024          -0.017         same
+=========  =========  ==============  =============  ==============  =============  ==================================
+
+A positive figure means that the model reads more slack than flat timing.
+The model is optimistic by up to 0.19 ns at the slow corner and 0.10 ns at
+the fast one, for these reasons.
+
+* The timing model leaves out the block's own 5% derates. A top that applies
+  its derates to every cell puts them back on the clock-to-output arcs of the
+  model, but not on its setup and hold arcs, so the input groups read up to
+  5% of their port path and tree too well.
+* The views assume a sharp edge at the clock pins, because they are written
+  without a driver there. The chip's own clock slew at the pin slows the
+  first tree buffer, which the views do not see. An `sg13g2_buf_4` gives a
+  slew of 0.27 ns on the `clk_core` pin at the slow corner.
+* Each clock-to-output arc holds one delay, the late one, which the top's
+  early derate then shortens.
+
+The top must therefore read the model's port slacks as up to 0.19 ns too
+good at the slow corner and 0.10 ns at the fast corner, or time the boundary
+flat. The views hold combinational arcs from `hresetn` and
+`scan_mode` to `ahb_readyout` and `ahb_resp`, through the reset bypass of
+scan mode, so the top must keep the block's false path from both resets and
+`scan_mode` to the outputs.
+
+A flat chip run that reads the block's parasitics with ``read_spef -path``
+leaves the nets on the block's ports unannotated in OpenSTA, because their
+drivers lie outside the instance. On `clk_core` that net holds 0.11 pF of
+wire, and leaving it out took 0.2 ns off the insertion at the slow corner.
+The flat chip run must therefore annotate the port nets from its own
+extraction, or the block must be timed as its own top, as this check does.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain. Each must be held for at least 100 ns,
+which covers two cycles of its own synchronizer and three of the other
+domain's at the slower clock. There is no order between them: either may be
+asserted alone, in any cycle and in any order, and both may be asserted
+together.
+
+==============  ==========  =========================================================================
+Reset           Clears      Seen at the ports
+==============  ==========  =========================================================================
+``rst_core_n``  clk_core    the engine stops and the problem is unloaded, `ld_ready` is low during the
+                            reset and in the first cycle after it, the bus answers reads of
+                            `clk_core` values with ERROR while it sees the reset
+``hresetn``     hclk        the bus registers clear and the busy bit is set, a load in progress is
+                            aborted, a search ends at the end of the current flip with the problem
+                            kept, and a transfer held during the reset completes once it ends
+==============  ==========  =========================================================================
+
+After either reset the busy bit stays set until the core reports that it is
+stopped, which can take about 20 us after `hresetn` ends during a long walk.
+The host waits for `STATUS` bit 0 to clear, or for the interrupt, before it
+writes START or the configuration. After `rst_core_n` the problem must be
+loaded again. The resets are timed with a bound of 10 ns from the pins to
+every register and no hold or removal check at the pins, because the block
+synchronizes each release itself. The chip may drive them from any source,
+asynchronous to both clocks.
+
+Test
+----
+
+Full scan uses mux-D scan flip-flops in eight chains, each in one clock
+domain, so no lockup latch is needed. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``.
+
+=======  ==========  =========  ==================================================================
+Chain    Clock       Length     Run
+=======  ==========  =========  ==================================================================
+0 to 6   clk_core    402 each   stitching of the routed run (flow variant ``base``), shifted
+                                through on the final netlist of ``eco2`` (``runs/signoff-03.rst``)
+7        hclk        162        same
+=======  ==========  =========  ==================================================================
+
+In shift mode `scan_en` and `scan_mode` are held at 1 and both clocks run at
+25 MHz. `scan_mode` bypasses the reset synchronizers and holds the SRAM
+enables off, so the tester holds both resets inactive while the chains shift.
+The load stream and the bus are held still in shift, and the scan ports are
+not used in functional mode, where `scan_en` and `scan_mode` must be 0.
+
+Power grid and static drop
+--------------------------
+
+The block has one supply pair, `VDD` and `VSS`. The SRAM array supply is tied
+to `VDD` inside the block. Both rails reach the pins on TopMetal1 and
+TopMetal2, in straps of 2.2 um at a pitch of 75.6 um inside a ring of 5 um.
+All offsets are from the lower left corner of the die.
+
+==========  ==========  ============================  ============================  =========================
+Layer       Direction   `VDD`                         `VSS`                         Run
+==========  ==========  ============================  ============================  =========================
+TopMetal1   vertical    35 straps from x = 70.46 um,  36 straps from x = 32.66 um   ``make handoff`` on ``eco2``
+                        two short pieces over the
+                        south row of SRAMs
+TopMetal2   horizontal  22 straps from y = 72.98 um   22 straps from y = 35.18 um   same
+ring        both        outer, from 3.66 um (x) and   inner, from 10.66 um (x) and  same
+                        6.18 um (y)                   13.18 um (y)
+==========  ==========  ============================  ============================  =========================
+
+The static drop is computed at the workload's power at the typical corner
+(1.20 V), with each rail fed over its 24 TopMetal2 pin shapes, the 22 straps
+and the two ring sides, as ideal sources.
+
+======  ============  ==========  ===============================
+Rail    Worst drop    Of supply   Run
+======  ============  ==========  ===============================
+VDD     1.31 mV       0.11%       ``runs/signoff-03.rst``
+VSS     1.34 mV       0.11%       ``runs/signoff-03.rst``
+======  ============  ==========  ===============================
+
+The requirements allow 3% per rail, and in a hierarchy the drops of the
+levels add. The block uses 0.11% (1.34 mV), so the chip grid may use the
+remaining 2.89% per rail, 34.7 mV of 1.20 V, between its supply and the
+block's straps. That share assumes that the chip holds every TopMetal2 strap
+of both rails within its drop along the whole strap, as the block's analysis
+did. A chip grid that joins the straps only at the block's edges must count
+the straps' own resistance in its share, about 18 ohm along each 2.7 mm
+strap at 0.0145 ohm per square. Each instance draws about 18 mA from each
+rail on the workload.
 
 Power
 -----
 
-The block has one supply pair, `VDD` and `VSS`, reached on its TopMetal1 and
-TopMetal2 straps and ring. The SRAM array supply is tied to `VDD` inside the
-block. The static drop budget of 3% per rail is used by the block's own grid
-from its straps down, so the chip grid must deliver the supply at the block's
-straps without further drop being charged to the block.
+======================  ===========  =================================================  ==========================
+Figure                  Value        Conditions                                         Run
+======================  ===========  =================================================  ==========================
+power on the workload   21.6 mW      typical corner (``typ_1p20V_25C``) with its         ``runs/signoff-03.rst``
+                                     extraction, switching activity of the bench's
+                                     workload run on the final netlist at 100 MHz
+clock network           10.9 mW      same                                               same
+registers               5.0 mW       same                                               same
+SRAM macros             4.7 mW       same                                               same
+combinational logic     1.1 mW       same                                               same
+======================  ===========  =================================================  ==========================
+
+Leakage is 0.012 mW of the total. The two instances draw 43.3 mW together on
+that workload. Power was not computed at the slow or fast corner.
+
+Antennas
+--------
+
+The block's own nets, its port nets up to the pins included, show no antenna
+violation in sign-off (``runs/signoff-03.rst``). OpenROAD's abstract carries no
+antenna figures, so the chip's antenna check sees neither the gate behind a
+block input nor the diffusion behind a block output. The chip must place an
+`sg13g2_antennanp` diode beside each block input pin on its own net and
+beside each gate that a block output drives, and check the chip's GDS with a
+deck that counts only diodes as protection, since the kit's antenna deck
+passes most nets that a higher metal joins to a driver.

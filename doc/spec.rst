@@ -349,8 +349,10 @@ the floorplan step removes again, so the core needs
 (266,846 + 2,043,047) / 0.52 = 4.442 mm2. At aspect 1.6, rounded up to
 whole rows and sites, that is a core of 2665.0 x 1667.0 um (4.443 mm2) inside
 a die of 2705.3 x 1712.3 um (4.632 mm2), with 20 um margins for the supply
-ring. The flow's outline script computes these figures from the netlist, and
-they are frozen with the RTL.
+ring. Both boxes are constants of the flow settings. The outline check
+derives them again from the synthesized netlist and fails when the netlist
+would move them or the starting utilization leaves 52% by more than half a
+point.
 
 ========================================  ============================================================
 Item                                      Placement
@@ -372,6 +374,16 @@ channel opens into a corridor between the pairs that leads to the logic band
 in the middle, where the lanes sit between the clause-state channel and the
 break banks. Signals route on Metal1 to Metal5.
 
+Every register that captures an SRAM read stands within 60 um of its output
+pin, measured from the pin to the register's D pin along both axes. The
+placer would pull these registers towards the logic that reads them, up to
+280 um away, and the wire alone would then exceed the macro's 0.064 pF
+output limit. The flow therefore moves each one after global placement into
+a band of rows just outside the pin-edge halo, in pin order, over enough rows
+to fill the band by half. The occurrence banks feed two registers from each
+used output, one for each lane. At 60 um the wire stays near a sixth of the
+output limit, so no macro output needs a buffer.
+
 Power grid
 ----------
 
@@ -383,8 +395,10 @@ Metal5 straps every 24 um cross them and connect up to TopMetal1. The
 narrowest `VDD!` pin is 38.8 um tall at the pin edge, so at least one strap
 of each pair crosses it in either orientation. Both macro supplies join the
 core supply. The static drop on each rail must stay within 3% of the supply
-at the workload's power. This block takes the whole of that budget, and the
-coprocessor's own grid must be held to its own share above the block pins.
+at the workload's power. The drops of the block and of the chip grid add, so the
+chip grid above the block's straps may use what the block's own drop leaves
+of that 3%. The integration notes give the block's measured drop and that
+share.
 
 Clock trees
 -----------
@@ -393,9 +407,14 @@ The `clk_core` tree starts at the south-centre pin and runs a trunk up the
 middle of the die. Its farthest sinks, the clock pins of the literal and
 occurrence pairs, lie about 2.4 mm from the pin, for an estimated insertion
 delay of 2.4 ns against the limit of 3.0 ns. The fifteen macro clock pins
-(five single-port macros with one each, five two-port macros with two) may
-be clocked up to 0.3 ns ahead of the registers, within the skew limit of
-0.6 ns, which adds margin to the reads and to hold at the macro inputs. The
+(five single-port macros with one each, five two-port macros with two) are
+balanced with the registers, not clocked ahead of them. Clocking them up to
+0.3 ns early would add margin to the reads and to hold at the macro inputs,
+but it takes the same time from setup at those inputs, and the worst setup
+path into a macro (the enable of ``u_cst_bank0``, computed in the cycle of
+the access) had 0.29 ns of slack at the slow corner in the sign-off before
+this choice. Hold at the macro inputs is met by delay cells beside the pins
+instead, as the timing closure section describes. The
 `hclk` tree serves the bus slave and the bus side of the crossings beside the
 south pins, against an insertion limit of 2.7 ns. The kit's fanout limit of 8
 binds the trees too.
@@ -408,17 +427,30 @@ a routed run, per layer and per corner, with 20 ohm for each via cut. The
 kit's model gave Metal5, which carries the long nets, two fifths of the
 extracted capacitance. Slew and capacitance are repaired with 20% margins,
 setup and hold with 0.1 ns, after placement, after the clock tree (against
-port budgets read again from the built tree) and after global routing. Hold
-at the macro inputs is met with delay cells.
+port budgets read again from the built tree) and after global routing.
 
-Fill cells go in after detailed routing, so that the antenna repair that
-follows routing finds room for its diodes. Scan ports are buffered after the
-chains are stitched.
+Hold at a macro input is mended beside the pin. The stock hold repair puts
+its delay cell at the driver, where it delays every load of a net that also
+feeds registers, and in one ECO round that broke setup on a loader path by
+0.12 ns. After the tree, and again at global routing and in the ECO, each
+macro input that misses its 0.1 ns hold margin gets a delay cell of its own
+next to the pin, on a branch that feeds that pin alone. The cell is the
+smallest of the kit's three delay gates (about 0.08, 0.12 and 0.24 ns at the
+fast corner) that covers the miss, and none whose slow-corner delay the pin's
+setup slack cannot pay for with 0.2 ns to spare. The stock repair then closes
+what remains, on that private branch. The plan budgeted one delay cell per
+used input, about 700.
 
-The last misses are mended by an ECO on the routed database in two rounds,
-each timed on sign-off's extraction of the database before it. The first
-round repairs design rules, setup and hold. The second only buffers the SRAM
-outputs that the first round's routing left over their limit, because a full
-hold repair there put delay cells at drivers that fan out to the macros.
-Only new and resized cells are legalized, and only the nets on them are
-routed again. The second round's result is the design that is signed off.
+Decap cells go in before detailed routing, because among the fill after
+routing they break Metal1 spacing (M1.b). They fill the free sites in each
+10 um square that holds a clock buffer or clock gate and in a 20 um band
+outside each macro's pin-edge halo. In every such gap they take at most half
+of what is left after six sites, so the antenna repair after routing and the
+ECO still find room. Plain fill cells go in after detailed routing.
+Scan ports are buffered after the chains are stitched.
+
+The last misses are mended by one ECO round on the routed database, timed on
+sign-off's extraction of that database. It repairs design rules, setup and
+hold, with the macro inputs first as above. Only new and resized cells are
+legalized, and only the nets on them are routed again. Its result is the
+design that is signed off.

@@ -98,3 +98,22 @@ scheme = "qualified"
 from = ["u_bridge.holding_data"]
 to = ["u_ahb.readout_data"]
 reason = "written by the core before it toggles the acknowledge, and captured by the bus on the synchronized acknowledge pulse"
+
+# the R13 fix undone, so the tail-cache refill read on u_uns meets a list write
+[[fault]]
+patch = "tests/faults/refill_on_list_write.patch"
+fails = "bench:run/test=directed"
+
+# two stages more between the flip decision and the walk, past the fixed 7 cycles
+[[fault]]
+patch = "tests/faults/walk_start_late.patch"
+fails = "bench:run/test=workload"
+
+# the withdrawn 2048x64 macro back in the built hand-off netlist
+[[fault]]
+name = "withdrawn_macro_in_netlist"
+build = "python3 tests/faults/withdrawn_netlist.py build/handoff/sls_engine.v"
+command = "make check-handoff-withdrawn"
+says = "FAIL netlist build/handoff/sls_engine.v: 1 instances"
+needs = ["build/handoff/sls_engine.gds", "build/handoff/sls_engine.v", "build/handoff/sls_engine_slow_1p08V_125C.spef",
+         "build/handoff/sls_engine_typ_1p20V_25C.spef", "build/handoff/sls_engine_fast_1p32V_m40C.spef"]

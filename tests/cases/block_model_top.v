@@ -1,0 +1,53 @@
+module block_model_top (
+  input  wire        clk_core,
+  input  wire        hclk,
+  input  wire        rst_core_n,
+  input  wire        hresetn,
+  input  wire        ld_valid,
+  input  wire        ld_last,
+  input  wire [63:0] ld_data,
+  output wire        ld_ready,
+  input  wire        ahb_sel,
+  input  wire [11:0] ahb_addr,
+  input  wire [1:0]  ahb_trans,
+  input  wire        ahb_write,
+  input  wire [2:0]  ahb_size,
+  input  wire [31:0] ahb_wdata,
+  input  wire        ahb_ready,
+  output wire        ahb_readyout,
+  output wire        ahb_resp,
+  output wire [31:0] ahb_rdata,
+  output wire        irq,
+  input  wire        scan_en,
+  input  wire        scan_mode,
+  input  wire [7:0]  scan_in,
+  output wire [7:0]  scan_out
+);
+
+  sls_engine u_engine (
+    .clk_core     (clk_core),
+    .hclk         (hclk),
+    .rst_core_n   (rst_core_n),
+    .hresetn      (hresetn),
+    .ld_valid     (ld_valid),
+    .ld_last      (ld_last),
+    .ld_data      (ld_data),
+    .ld_ready     (ld_ready),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp),
+    .ahb_rdata    (ahb_rdata),
+    .irq          (irq),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+endmodule
