@@ -46,6 +46,7 @@ repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 source [file join [file dirname [info script]] macro_inputs.tcl]
 repair_timing_helper -hold -skip_buffer_removal
+source [file join [file dirname [info script]] sram_slew.tcl]
 
 # A delay cell that hold repair puts at a driver takes over its whole net,
 # which can break the load limit (a dlygate4sd3_1 on 315 fF was seen).

@@ -47,8 +47,8 @@ $(eval $(call digest,synth,flow/config.mk constraints/sls_engine.sdc design.json
 $(eval $(call digest,floorplan,$(FLOORPLAN_SCRIPTS) flow/scan_common.tcl))
 $(eval $(call digest,place,flow/post_global_place.tcl flow/place_capture.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/connect_supplies.tcl flow/place_repair.tcl \
                            flow/layer_rc.tcl))
-$(eval $(call digest,cts,flow/route.mk flow/post_cts.tcl flow/clock_sinks.tcl flow/macro_inputs.tcl))
-$(eval $(call digest,global_route,flow/post_global_route.tcl flow/macro_inputs.tcl))
+$(eval $(call digest,cts,flow/route.mk flow/post_cts.tcl flow/clock_sinks.tcl flow/macro_inputs.tcl flow/sram_slew.tcl))
+$(eval $(call digest,global_route,flow/post_global_route.tcl flow/macro_inputs.tcl flow/sram_slew.tcl))
 
 # run-time platform
 kit: $(KIT_STAMP)
@@ -118,7 +118,7 @@ $(FINAL_GDS): $(ROUTED_ODB)
 	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(FLOW_RESULTS)/6_final.v --gds $@
 
 # ECO on the routed database, timed on sign-off's own extraction of it
-$(eval $(call digest,eco,flow/eco.tcl flow/clock_sinks.tcl flow/macro_inputs.tcl))
+$(eval $(call digest,eco,flow/eco.tcl flow/clock_sinks.tcl flow/macro_inputs.tcl flow/sram_slew.tcl))
 
 ECO_VARIANT_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sls_engine/eco
 ECO_PARASITICS := build/signoff/before-eco/parasitics

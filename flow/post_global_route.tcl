@@ -9,6 +9,7 @@ repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 source [file join [file dirname [info script]] macro_inputs.tcl]
 repair_timing_helper -hold -skip_buffer_removal
+source [file join [file dirname [info script]] sram_slew.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_global_route.rpt
 
