@@ -43,6 +43,7 @@ source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # last design-rule and timing misses, on the extracted wires
 repair_design_helper
+source [file join [file dirname [info script]] sram_slew.tcl]
 repair_timing_helper -setup -skip_buffer_removal
 source [file join [file dirname [info script]] macro_inputs.tcl]
 repair_timing_helper -hold -skip_buffer_removal

@@ -15,6 +15,11 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
+# SRAM input slew before setup repair, which then pays for the buffers
+source [file join [file dirname [info script]] sram_slew.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # setup, then hold at both corners, the SRAM inputs first
 repair_timing_helper -setup
 source [file join [file dirname [info script]] macro_inputs.tcl]
@@ -22,7 +27,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper -hold
 
-# SRAM input slew, after every cell that the repairs put on those nets
+# SRAM input slew again, behind the delay cells of the hold repair
 source [file join [file dirname [info script]] sram_slew.tcl]
 detailed_placement
 check_placement -verbose

@@ -6,6 +6,7 @@
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
+source [file join [file dirname [info script]] sram_slew.tcl]
 repair_timing_helper -setup -skip_buffer_removal
 source [file join [file dirname [info script]] macro_inputs.tcl]
 repair_timing_helper -hold -skip_buffer_removal
