@@ -30,7 +30,7 @@ check:
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory check-outline-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/check-early
-	$(MAKE) --no-print-directory check-withdrawn-selftest
+	$(MAKE) --no-print-directory check-withdrawn-selftest check-withdrawn-views-selftest
 	$(MAKE) --no-print-directory check-xstate check-xstate-selftest
 
 # The signed variant, as the sign-off configuration names it. The hand-off

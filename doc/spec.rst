@@ -395,9 +395,9 @@ Metal5 straps every 24 um cross them and connect up to TopMetal1. The
 narrowest `VDD!` pin is 38.8 um tall at the pin edge, so at least one strap
 of each pair crosses it in either orientation. Both macro supplies join the
 core supply. The static drop on each rail must stay within 3% of the supply
-at the workload's power. The drops of the block and of the chip grid add, so the
-chip grid above the block's straps may use what the block's own drop leaves
-of that 3%. The integration notes give the block's measured drop and that
+at the workload's power. The drops of the block and of the chip grid add,
+so the chip grid above the block's straps may use what the block's own drop
+leaves of that 3%. The integration notes give the block's measured drop and that
 share.
 
 Clock trees
@@ -441,12 +441,24 @@ setup slack cannot pay for with 0.2 ns to spare. The stock repair then closes
 what remains, on that private branch. The plan budgeted one delay cell per
 used input, about 700.
 
+Every SRAM input pin whose driver lies more than 400 um away, or whose
+estimated slew passes 0.40 ns, gets a buffer of its own beside the pin. The
+macros allow 0.595 ns at the slow corner and 0.38 ns at the fast one, and
+repair_design does not look at them. The loader drives the literal and
+occurrence banks over up to 1.3 mm, and there the flow's estimate read the
+slew up to a third lower than sign-off's extraction (0.68 ns against an
+estimate under 0.55 ns), so the distance decides as well as the estimate.
+The buffers go in after the tree and at global routing, ahead of setup repair,
+and again behind the hold repair's delay cells, and the ECO repeats both on
+sign-off's extraction.
+
 Decap cells go in before detailed routing, because among the fill after
 routing they break Metal1 spacing (M1.b). They fill the free sites in each
 10 um square that holds a clock buffer or clock gate and in a 20 um band
 outside each macro's pin-edge halo. In every such gap they take at most half
 of what is left after six sites, so the antenna repair after routing and the
-ECO still find room. Plain fill cells go in after detailed routing.
+ECO still find room. The signed design holds 1,903 decap cells of 22,689 um2 placed
+this way. Plain fill cells go in after detailed routing.
 Scan ports are buffered after the chains are stitched.
 
 The last misses are mended by one ECO round on the routed database, timed on

@@ -25,3 +25,7 @@ eco-03,5_4_eco,-0.120,-0.120,0.06,0,0,not measured,second round with every repai
 signoff-02,6_final,0.102,0.000,0.062,0,0,437940,whole sign-off of variant eco: 27 passed; open capacitance (68.6 fF at u_occ_bank1 A_DOUT[15]) and mutants (25/30 with the earlier bench); DRC and LVS clean; IR 0.11%; 21.6 mW
 eco-04,5_4_eco,0.102,0.000,0.062,0,0,not measured,second round with SRAM output buffers only (variant eco2); 1 output buffered and 2 nets routed; timing and electrical checks pass; signed design
 signoff-03,6_final,0.102,0.000,0.062,0,0,437954,whole sign-off of variant eco2: SIGNOFF PASS; DRC and LVS clean; IR 0.11%; 21.6 mW; mutants 26/30
+grt-05,5_1_grt,0.10,0.00,0.10,0,not run,not measured,fixed outline; capture registers at the SRAM pins (farthest 57 um); 291 delay cells at macro inputs; timing-driven placement
+signoff-04,6_final,0.398,0.000,0.088,0,0,424816,clean checkout b171b5b through make signoff: FAIL electrical (10 SRAM data inputs up to 0.683 ns slew); DRC and LVS clean with 2052 decap cells; own scripts not run
+eco-06,5_4_eco,0.447,0.000,0.089,0,not run,not measured,trial in a second work tree with SRAM slew buffers at 0.48 ns after every hold repair: 3 SRAM inputs still over (0.639 ns)
+signoff-05,6_final,0.290,0.000,0.069,0,0,429414,make signoff in the clean clone at 1e778ea: SIGNOFF PASS (30 passed); own scripts pass but the block model (2 ps over 0.20 ns)

@@ -117,3 +117,13 @@ command = "make check-handoff-withdrawn"
 says = "FAIL netlist build/handoff/sls_engine.v: 1 instances"
 needs = ["build/handoff/sls_engine.gds", "build/handoff/sls_engine.v", "build/handoff/sls_engine_slow_1p08V_125C.spef",
          "build/handoff/sls_engine_typ_1p20V_25C.spef", "build/handoff/sls_engine_fast_1p32V_m40C.spef"]
+# hand-off abstract and timing views: make handoff builds them from the signed
+# database and make views copies them here
+[[rebuilt]]
+committed = "views/sls_engine.lef"
+built = "build/handoff/sls_engine.lef"
+
+[[rebuilt]]
+committed = "views/sls_engine_*.lib"
+built = "build/handoff/sls_engine_*.lib"
+
