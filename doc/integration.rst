@@ -4,8 +4,9 @@ Integration notes
 `sls_engine` is delivered as a hard macro, and the coprocessor carries two
 instances of it, each with its own problem-memory stream and its own bus
 slave. These notes give what the chip integration needs beyond the Interface
-document. The figures are those of the signed design, flow variant ``eco2``,
-and each table names the run that measured them.
+document. The figures are those of the signed design, flow variant ``eco``
+built by ``make signoff`` in a fresh clone at commit 1e778ea
+(``runs/signoff-05.rst``), and each table names the run that measured them.
 
 Views
 -----
@@ -23,7 +24,7 @@ File                            Contents
 ==============================  =====================================================================
 ``sls_engine.gds``              the final layout, SRAM macros included
 ``sls_engine.v``                the final netlist with the eight scan chains stitched, as sign-off
-                                exports it from the database: the flow's ``6_final.v`` with the 164
+                                exports it from the database: the flow's ``6_final.v`` with the 185
                                 antenna diodes that the parasitics name
 ``sls_engine.lef``              abstract with the signal pins, the supply straps as the `VDD` and
                                 `VSS` pins, and obstructions over the block on Metal1 to Metal5
@@ -117,47 +118,46 @@ pins are counted apart from the registers.
 ========  =====================  ==========  ===============================  ==================================
 Clock     Sinks                  Count       Arrival                          Run
 ========  =====================  ==========  ===============================  ==================================
-clk_core  registers              2,814       2.039 to 2.425 ns, mean 2.193    clock report on ``eco2``, sign-off's
-                                                                              slow extraction
-                                                                              (``runs/signoff-03.rst``)
-clk_core  macro clock pins       15          2.094 to 2.369 ns, mean 2.212    same
-clk_core  all                    2,829       insertion 2.425 ns, skew 0.385   same
-hclk      registers              162         0.954 to 1.056 ns, mean 0.998    same
-hclk      all                    162         insertion 1.056 ns, skew 0.102   same
+clk_core  registers              2,814       1.983 to 2.494 ns, mean 2.237    ``make check-clocks`` on ``eco``,
+                                                                              sign-off's slow extraction
+                                                                              (``runs/signoff-05.rst``)
+clk_core  macro clock pins       15          2.036 to 2.483 ns, mean 2.285    same
+clk_core  all                    2,829       insertion 2.494 ns, skew 0.511   same
+hclk      registers              162         0.951 to 1.056 ns, mean 0.983    same
+hclk      all                    162         insertion 1.056 ns, skew 0.105   same
 ========  =====================  ==========  ===============================  ==================================
 
-The macro clock pins arrive 0.019 ns after the registers' mean on average,
-although the specification lets them run up to 0.3 ns ahead. By bank they
-are:
+The macro clock pins arrive 0.048 ns after the registers' mean on average.
+The specification balances them with the registers rather than running
+them early, and gives its reason. By bank they are:
 
 =====================================  ==============  ===========================
-Macro clock pins                       Arrival         Run
+Macro clock pins                       Arrival, ns     Run
 =====================================  ==============  ===========================
-``u_lit_bank0/1`` A_CLK                2.219, 2.220    clock report on ``eco2``
-``u_occ_bank0/1`` A_CLK                2.151, 2.151    same
-``u_cst_bank0`` A_CLK, B_CLK           2.117, 2.117    same
-``u_cst_bank1`` A_CLK, B_CLK           2.234, 2.234    same
-``u_uns`` A_CLK, B_CLK                 2.273, 2.314    same
-``u_ofs`` A_CLK                        2.101           same
-``u_brk_bank0`` A_CLK, B_CLK           2.212, 2.094    same
-``u_brk_bank1`` A_CLK, B_CLK           2.369, 2.369    same
+``u_lit_bank0/1`` A_CLK                2.270, 2.270    ``make check-clocks`` on ``eco``
+``u_occ_bank0/1`` A_CLK                2.197, 2.257    same
+``u_cst_bank0`` A_CLK, B_CLK           2.200, 2.036    same
+``u_cst_bank1`` A_CLK, B_CLK           2.317, 2.317    same
+``u_uns`` A_CLK, B_CLK                 2.483, 2.419    same
+``u_ofs`` A_CLK                        2.191           same
+``u_brk_bank0`` A_CLK, B_CLK           2.313, 2.313    same
+``u_brk_bank1`` A_CLK, B_CLK           2.348, 2.348    same
 =====================================  ==============  ===========================
 
 The timing views carry the tree as clock-tree-path arcs on each clock pin,
 for the chip's tree to allow for. These figures have no derate and assume a
 sharp edge at the pin. The pin capacitance includes the wire from the pin to
-the first tree buffers, 0.11 pF on `clk_core` at the slow corner, which the
-chip's clock driver must drive.
+the first tree buffers, which the chip's clock driver must drive.
 
 ========  ================  ==========================  ===============  =========================
 Clock     Corner            Tree, min to max (rise)     Pin load         Run
 ========  ================  ==========================  ===============  =========================
-clk_core  slow_1p08V_125C   1.666 to 2.036 ns           0.142 pF         ``make handoff`` on ``eco2``
-clk_core  typ_1p20V_25C     1.076 to 1.334 ns           0.133 pF         same
-clk_core  fast_1p32V_m40C   0.760 to 0.937 ns           0.124 pF         same
-hclk      slow_1p08V_125C   0.711 to 0.809 ns           0.074 pF         same
-hclk      typ_1p20V_25C     0.463 to 0.525 ns           0.072 pF         same
-hclk      fast_1p32V_m40C   0.319 to 0.364 ns           0.070 pF         same
+clk_core  slow_1p08V_125C   1.634 to 2.121 ns           0.128 pF         ``make handoff`` on ``eco``
+clk_core  typ_1p20V_25C     1.069 to 1.366 ns           0.120 pF         same
+clk_core  fast_1p32V_m40C   0.740 to 0.995 ns           0.112 pF         same
+hclk      slow_1p08V_125C   0.709 to 0.812 ns           0.070 pF         same
+hclk      typ_1p20V_25C     0.455 to 0.526 ns           0.068 pF         same
+hclk      fast_1p32V_m40C   0.317 to 0.363 ns           0.067 pF         same
 ========  ================  ==========================  ===============  =========================
 
 Port budgets
@@ -189,15 +189,18 @@ Ports                                      Input delay     Output delay    Mode
 Chains 0 to 6 and their scan ports count from `clk_core`, chain 7 from
 `hclk`. The reference registers arrive as follows.
 
-========  ================  =====================================  ===============  ===========================
-Clock     Corner            Reference register                     Early, late      Run
-========  ================  =====================================  ===============  ===========================
-clk_core  slow_1p08V_125C   ``u_search.u_assign.read_data[13]``    1.984, 2.193 ns  ``make check-block-model``
-                                                                                    on ``eco2``
-clk_core  fast_1p32V_m40C   ``u_search.u_init.draw_count[3]``      0.869, 0.960 ns  same
-hclk      slow_1p08V_125C   ``u_ahb.seed[9]``                      0.901, 0.996 ns  same
-hclk      fast_1p32V_m40C   ``u_ahb.seed[9]``                      0.387, 0.428 ns  same
-========  ================  =====================================  ===============  ===========================
+========  ================  ==============================================  ===============  ===========================
+Clock     Corner            Reference register                              Early, late      Run
+========  ================  ==============================================  ===============  ===========================
+clk_core  slow_1p08V_125C   ``u_search.u_ctrl.pick_cycles_max[5]``          2.024, 2.237 ns  ``make check-block-model``
+                                                                                             on ``eco``
+clk_core  fast_1p32V_m40C   ``u_search.u_assign.g_word[3].value[27]``       0.882, 0.975 ns  same
+hclk      slow_1p08V_125C   ``u_ahb.budget[14]``                            0.874, 0.966 ns  same
+hclk      fast_1p32V_m40C   ``u_ahb.transfer_address[11]``                  0.376, 0.416 ns  same
+========  ================  ==============================================  ===============  ===========================
+
+The hand-off SDC files refer the budgets to ``u_bridge.start_issued`` on
+`clk_core` and ``u_ahb.budget[14]`` on `hclk`.
 
 The slack left on each port group at sign-off, timed flat on the final
 netlist with sign-off's extraction, is given below in ns. These equal
@@ -206,13 +209,13 @@ sign-off's own figures for the same paths to within 1 ps.
 ========  =========  ==============  =============  ==============  =============  ==================================
 Mode      Group      Setup, slow     Hold, slow     Setup, fast     Hold, fast     Run
 ========  =========  ==============  =============  ==============  =============  ==================================
-func      load in    0.838           0.387          3.516           0.096          ``make check-block-model`` on
-                                                                                   ``eco2``, flat
-func      ld_ready   3.351           1.107          4.171           0.406          same
-func      AHB in     9.423           0.360          10.646          0.106          same
-func      AHB, irq   5.184           0.704          7.864           0.247          same
-shift     scan in    22.115          0.267          22.867          0.068          same
-shift     scan out   22.245          0.526          23.070          0.156          same
+func      load in    1.335           0.514          3.715           0.128          ``make check-block-model`` on
+                                                                                   ``eco``, flat
+func      ld_ready   3.523           0.918          4.273           0.301          same
+func      AHB in     9.394           0.347          10.630          0.112          same
+func      AHB, irq   5.622           0.785          7.996           0.268          same
+shift     scan in    22.133          0.471          22.876          0.170          same
+shift     scan out   22.078          0.514          23.136          0.172          same
 ========  =========  ==============  =============  ==============  =============  ==================================
 
 Block model and flat timing
@@ -236,33 +239,41 @@ record check allows a slack to move.
 =========  =========  ==============  =============  ==============  =============  ==================================
 Mode       Group      Setup, slow     Hold, slow     Setup, fast     Hold, fast     Run
 =========  =========  ==============  =============  ==============  =============  ==================================
-func       load in    +0.187          +0.182         +0.095          +0.057         ``make check-block-model`` on
-                                                                                    ``eco2``, model minus flat
-func       ld_ready   +0.101          -0.091         +0.018          -0.016         same
-func       AHB in     +0.038          +0.131         +0.022          +0.054         same
-func       AHB, irq   +0.087          +0.036         +0.025          +0.010         same
-shift      scan in    +0.004          +0.187         +0.013          +0.060         same
-shift      scan out   +0.084          -0.092         +0.024          -0.017         same
+func       load in    -0.080          +0.076         -0.015          +0.012         ``make check-block-model`` on
+                                                                                    ``eco``, model minus flat
+func       ld_ready   +0.096          -0.087         +0.018          -0.016         same
+func       AHB in     -0.100          +0.078         -0.030          +0.023         same
+func       AHB, irq   +0.086          -0.069         +0.024          -0.018         same
+shift      scan in    -0.073          +0.075         -0.020          +0.012         same
+shift      scan out   +0.080          -0.078         +0.024          -0.021         same
 =========  =========  ==============  =============  ==============  =============  ==================================
 
 A positive figure means that the model reads more slack than flat timing.
-The model is optimistic by up to 0.19 ns at the slow corner and 0.10 ns at
-the fast one, for these reasons.
+The model lies within 0.10 ns of flat timing at the slow corner and 0.03 ns
+at the fast one.
 
-* The timing model leaves out the block's own 5% derates. A top that applies
-  its derates to every cell puts them back on the clock-to-output arcs of the
-  model, but not on its setup and hold arcs, so the input groups read up to
-  5% of their port path and tree too well.
-* The views assume a sharp edge at the clock pins, because they are written
-  without a driver there. The chip's own clock slew at the pin slows the
-  first tree buffer, which the views do not see. An `sg13g2_buf_4` gives a
-  slew of 0.27 ns on the `clk_core` pin at the slow corner.
-* Each clock-to-output arc holds one delay, the late one, which the top's
-  early derate then shortens.
+OpenSTA's timing model leaves out the block's 5% derates. A top that applies
+its derates to every cell puts them back on the model's clock-to-output arcs,
+but a setup or hold value is a constraint, which no derate reaches. The
+hand-off script therefore measures, for each input pin, edge and related
+clock, the slack that the derates cost inside the block, and adds it to the
+pin's setup and hold values (at most 0.32 ns at the slow corner). Without
+that step the load stream's hold read 0.20 ns too well at the slow corner.
 
-The top must therefore read the model's port slacks as up to 0.19 ns too
-good at the slow corner and 0.10 ns at the fast corner, or time the boundary
-flat. The views hold combinational arcs from `hresetn` and
+What remains comes mainly from the clock pins. The views are written
+without a driver there, so they assume a sharp edge, while the flat timing
+drives each clock pin with an `sg13g2_buf_4`, whose slew of 0.20 ns on
+`clk_core` at the slow corner (hand-off netlist, parasitics and ``func``
+constraints of ``eco``) delays the first tree buffer. The later clock
+gives the flat timing more input setup and output hold slack and less input
+hold and output setup slack, which is the pattern of signs above. Each
+clock-to-output arc also holds a single delay, which the top's early derate
+shortens. The chip's own clock edge at the pins decides how much of the
+difference it sees. A top whose clock edge at the pins is as slow as that of
+an `sg13g2_buf_4` must read the model's figures as up to 0.10 ns optimistic
+at the slow corner, or time the boundary flat.
+
+The views hold combinational arcs from `hresetn` and
 `scan_mode` to `ahb_readyout` and `ahb_resp`, through the reset bypass of
 scan mode, so the top must keep the block's false path from both resets and
 `scan_mode` to the outputs.
@@ -270,7 +281,8 @@ scan mode, so the top must keep the block's false path from both resets and
 A flat chip run that reads the block's parasitics with ``read_spef -path``
 leaves the nets on the block's ports unannotated in OpenSTA, because their
 drivers lie outside the instance. On `clk_core` that net holds 0.11 pF of
-wire, and leaving it out took 0.2 ns off the insertion at the slow corner.
+wire, and leaving it out took 0.2 ns off the insertion at the slow corner
+(measured on flow variant ``eco2``, ``runs/signoff-03.rst``).
 The flat chip run must therefore annotate the port nets from its own
 extraction, or the block must be timed as its own top, as this check does.
 
@@ -314,8 +326,8 @@ domain, so no lockup latch is needed. Chain k runs from ``scan_in[k]`` to
 =======  ==========  =========  ==================================================================
 Chain    Clock       Length     Run
 =======  ==========  =========  ==================================================================
-0 to 6   clk_core    402 each   stitching of the routed run (flow variant ``base``), shifted
-                                through on the final netlist of ``eco2`` (``runs/signoff-03.rst``)
+0 to 6   clk_core    402 each   stitching after global placement, shifted through on the final
+                                netlist of ``eco`` (``runs/signoff-05.rst``)
 7        hclk        162        same
 =======  ==========  =========  ==================================================================
 
@@ -336,7 +348,7 @@ All offsets are from the lower left corner of the die.
 ==========  ==========  ============================  ============================  =========================
 Layer       Direction   `VDD`                         `VSS`                         Run
 ==========  ==========  ============================  ============================  =========================
-TopMetal1   vertical    35 straps from x = 70.46 um,  36 straps from x = 32.66 um   ``make handoff`` on ``eco2``
+TopMetal1   vertical    35 straps from x = 70.46 um,  36 straps from x = 32.66 um   ``make handoff`` on ``eco``
                         two short pieces over the
                         south row of SRAMs
 TopMetal2   horizontal  22 straps from y = 72.98 um   22 straps from y = 35.18 um   same
@@ -351,18 +363,18 @@ and the two ring sides, as ideal sources.
 ======  ============  ==========  ===============================
 Rail    Worst drop    Of supply   Run
 ======  ============  ==========  ===============================
-VDD     1.31 mV       0.11%       ``runs/signoff-03.rst``
-VSS     1.34 mV       0.11%       ``runs/signoff-03.rst``
+VDD     1.65 mV       0.14%       ``runs/signoff-05.rst``
+VSS     1.32 mV       0.11%       ``runs/signoff-05.rst``
 ======  ============  ==========  ===============================
 
 The requirements allow 3% per rail, and in a hierarchy the drops of the
-levels add. The block uses 0.11% (1.34 mV), so the chip grid may use the
-remaining 2.89% per rail, 34.7 mV of 1.20 V, between its supply and the
+levels add. The block uses 0.14% (1.65 mV), so the chip grid may use the
+remaining 2.86% per rail, 34.3 mV of 1.20 V, between its supply and the
 block's straps. That share assumes that the chip holds every TopMetal2 strap
 of both rails within its drop along the whole strap, as the block's analysis
 did. A chip grid that joins the straps only at the block's edges must count
 the straps' own resistance in its share, about 18 ohm along each 2.7 mm
-strap at 0.0145 ohm per square. Each instance draws about 18 mA from each
+strap at 0.0145 ohm per square. Each instance draws about 17 mA from each
 rail on the workload.
 
 Power
@@ -371,23 +383,23 @@ Power
 ======================  ===========  =================================================  ==========================
 Figure                  Value        Conditions                                         Run
 ======================  ===========  =================================================  ==========================
-power on the workload   21.6 mW      typical corner (``typ_1p20V_25C``) with its         ``runs/signoff-03.rst``
+power on the workload   20.2 mW      typical corner (``typ_1p20V_25C``) with its         ``runs/signoff-05.rst``
                                      extraction, switching activity of the bench's
                                      workload run on the final netlist at 100 MHz
-clock network           10.9 mW      same                                               same
+clock network           9.4 mW       same                                               same
 registers               5.0 mW       same                                               same
 SRAM macros             4.7 mW       same                                               same
 combinational logic     1.1 mW       same                                               same
 ======================  ===========  =================================================  ==========================
 
-Leakage is 0.012 mW of the total. The two instances draw 43.3 mW together on
+Leakage is 0.013 mW of the total. The two instances draw 40.3 mW together on
 that workload. Power was not computed at the slow or fast corner.
 
 Antennas
 --------
 
 The block's own nets, its port nets up to the pins included, show no antenna
-violation in sign-off (``runs/signoff-03.rst``). OpenROAD's abstract carries no
+violation in sign-off (``runs/signoff-05.rst``). OpenROAD's abstract carries no
 antenna figures, so the chip's antenna check sees neither the gate behind a
 block input nor the diffusion behind a block output. The chip must place an
 `sg13g2_antennanp` diode beside each block input pin on its own net and
