@@ -13,17 +13,24 @@ set source [open $written]
 set text [read $source]
 close $source
 
-# input checks of the model
-set checks {}
-set check ""
-foreach line [split $text \n] {
+# Both passes over the model follow the pin, related clock, input check and
+# edge that each line belongs to.
+proc follow {line} {
+    global pin related check transition
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     regexp {related_pin : "([^"]+)";} $line -> related
     if {[regexp {timing_type : (\S+);} $line -> type]} {
         set check ""
         regexp {^(setup|hold)_rising$} $type -> check
     }
-    if {$check ne "" && [regexp {(rise|fall)_constraint\(} $line -> transition]} {
+    return [regexp {(rise|fall)_constraint\(} $line -> transition]
+}
+
+# input checks of the model
+set checks {}
+set check ""
+foreach line [split $text \n] {
+    if {[follow $line] && $check ne ""} {
         lappend checks [list $pin $related $check $transition]
     }
 }
@@ -77,14 +84,9 @@ foreach item $checks {
 
 set lines {}
 set largest 0.0
+set check ""
 foreach line [split $text \n] {
-    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-    regexp {related_pin : "([^"]+)";} $line -> related
-    if {[regexp {timing_type : (\S+);} $line -> type]} {
-        set check ""
-        regexp {^(setup|hold)_rising$} $type -> check
-    }
-    regexp {(rise|fall)_constraint\(} $line -> transition
+    follow $line
     if {$check ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> before value after]} {
         if {![string is double -strict $value]} {
             utl::error FLW 984 "$pin $check against $related is not a scalar: $value"
