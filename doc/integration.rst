@@ -7,6 +7,8 @@ slave. These notes give what the chip integration needs beyond the Interface
 document. The figures are those of the signed design, flow variant ``eco``
 built by ``make signoff`` in a fresh clone at commit 1e778ea
 (``runs/signoff-05.rst``), and each table names the run that measured them.
+The release 1.0 run rebuilt that design from an empty build folder, with
+equal views and figures (``runs/release-1.0.rst``).
 
 Views
 -----

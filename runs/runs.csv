@@ -12,7 +12,7 @@ grt-02,5_1_grt,-2.01,-90.31,0.05,0,not run,424573,repair_design after the stock 
 grt-03,5_1_grt,0.06,0.00,0.05,0,not run,424604,setup and hold repaired after the second repair_design with buffer removal off; one SRAM output at 0.07 pF
 final-01,6_final,-0.228,-4.017,-0.048,0,0,424604,extracted parasitics (flow rules); 35 setup endpoints at slow; 5 hold endpoints at fast; 12 antenna nets after routing; slews to 3.75 ns on long nets under-estimated at global route
 eco-01,5_4_eco,not measured,not measured,not measured,0,217486,not measured,ECO on the routed database stopped in the first router pass with 217486 markers; the routed run 1 stands
-signoff-01,6_final,-0.914,-58.3,-0.024,0,0,424604,sign-off extraction; 86 slew and 8 capacitance misses; 12 antenna nets; 10 scan ports without buffers; DRC, LVS, routing and IR drop passed
+signoff-01,6_final,-0.914,-58.3,-0.024,0,0,424604,"sign-off extraction; 86 slew and 8 capacitance misses; 12 antenna nets; 10 scan ports without buffers; DRC, LVS, routing and IR drop passed"
 exp1-grt,5_1_grt,0.10,0.00,0.10,0,not run,not measured,fitted wire model; margins 20% and 0.1 ns; pre-R13 RTL on the floorplan of run 1
 exp1-signoff,6_final,-0.554,-0.758,0.054,0,0,not measured,sign-off extraction of exp1; 2 setup ends at u_brk_bank1 A_WEN; 1 capacitance miss; 2 clock pins at 180 ps typical; no antenna net
 exp1-eco,5_4_eco,0.040,0.000,0.060,0,0,not measured,ECO on sign-off's extraction of exp1; 1 capacitance miss (315 fF on a hold delay cell); DRC and LVS not run
@@ -29,3 +29,4 @@ grt-05,5_1_grt,0.10,0.00,0.10,0,not run,not measured,fixed outline; capture regi
 signoff-04,6_final,0.398,0.000,0.088,0,0,424816,clean checkout b171b5b through make signoff: FAIL electrical (10 SRAM data inputs up to 0.683 ns slew); DRC and LVS clean with 2052 decap cells; own scripts not run
 eco-06,5_4_eco,0.447,0.000,0.089,0,not run,not measured,trial in a second work tree with SRAM slew buffers at 0.48 ns after every hold repair: 3 SRAM inputs still over (0.639 ns)
 signoff-05,6_final,0.290,0.000,0.069,0,0,429414,make signoff in the clean clone at 1e778ea: SIGNOFF PASS (30 passed); own scripts pass but the block model (2 ps over 0.20 ns)
+release-1.0,6_final,0.290,0.000,0.069,0,0,429414,"release 1.0 at 904e8b9 from an empty build: make signoff SIGNOFF PASS (32 passed) and all own scripts, then --release SIGNOFF PASS; views equal to the committed ones"
