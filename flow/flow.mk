@@ -47,7 +47,7 @@ $(eval $(call digest,synth,flow/config.mk constraints/sls_engine.sdc design.json
 $(eval $(call digest,floorplan,$(FLOORPLAN_SCRIPTS) flow/scan_common.tcl))
 $(eval $(call digest,place,flow/post_global_place.tcl flow/place_capture.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/connect_supplies.tcl flow/place_repair.tcl \
                            flow/layer_rc.tcl))
-$(eval $(call digest,cts,flow/route.mk flow/post_cts.tcl flow/clock_sinks.tcl flow/macro_inputs.tcl flow/sram_slew.tcl))
+$(eval $(call digest,cts,flow/route.mk flow/post_cts.tcl flow/clock_balance.tcl flow/clock_sinks.tcl flow/macro_inputs.tcl flow/sram_slew.tcl))
 $(eval $(call digest,global_route,flow/post_global_route.tcl flow/macro_inputs.tcl flow/sram_slew.tcl))
 
 # run-time platform
@@ -201,6 +201,16 @@ CLOCK_LIMITS ?= SLS_INSERTION_clk_core=3.0 SLS_INSERTION_hclk=2.7 SLS_SKEW=0.6
 check-clocks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=check_clocks \
 	    SLS_CHECK_ODB=$(CLOCK_ODB) SLS_SPEF=$(CLOCK_SPEF) $(CLOCK_LIMITS)
+
+# the trees level by level, their buffers, arrivals by clock gate and power at
+# the typical corner; CLOCK_ACTIVITY may name the activity file of a sign-off
+# power run, else the default activity is used
+CLOCK_ACTIVITY ?=
+
+.PHONY: clock-tree-report
+clock-tree-report:
+	$(ORFS) CORNERS="slow typ" run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_report \
+	    SLS_CHECK_ODB=$(CLOCK_ODB) SLS_ACTIVITY=$(CLOCK_ACTIVITY)
 
 # the same database against a skew limit that no built tree meets must fail
 check-clocks-selftest:

@@ -6,6 +6,11 @@ read_sdc $::env(SLS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# leaf sizes and early gated branches
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # registers left on a trunk
 source [file join [file dirname [info script]] clock_sinks.tcl]
 estimate_parasitics -placement

@@ -1,6 +1,12 @@
-# clock tree; the kit's fanout limit of 8 binds the tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree, as the clock-tree plan of the specification derives it
+# CTS_ARGS replaces the stock settings, so the fanout limit of 8 is given again
+# as the cluster size. The builder sizes every buffer of a gated branch as its
+# root buffer, so the root is an 8x buffer and flow/clock_balance.tcl sizes
+# the leaves afterwards.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
+    -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+    -macro_clustering_size 4 -macro_clustering_max_diameter 300 -distance_between_buffers 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

@@ -99,6 +99,15 @@ from = ["u_bridge.holding_data"]
 to = ["u_ahb.readout_data"]
 reason = "written by the core before it toggles the acknowledge, and captured by the bus on the synchronized acknowledge pulse"
 
+# power on the workload at the typical corner, from the clock-tree plan
+[[goal]]
+figure = "clock_power_mw"
+max = 5.0
+
+[[goal]]
+figure = "power_mw"
+max = 16.0
+
 # the R13 fix undone, so the tail-cache refill read on u_uns meets a list write
 [[fault]]
 patch = "tests/faults/refill_on_list_write.patch"

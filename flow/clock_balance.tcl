@@ -1,0 +1,139 @@
+# Every leaf buffer, one that drives register clock pins only, gets the
+# smallest of the three sizes whose load, pins and wire at the slow corner,
+# stays within the size's limit for a 0.15 ns edge (the specification's
+# clock-tree plan derives the limits). The tree builder gives every buffer
+# of a gated branch the root buffer's size.
+set clock_buffer_loads {sg13g2_buf_4 0.065 sg13g2_buf_8 0.130 sg13g2_buf_16 0.260}
+set block [ord::get_db_block]
+set slow_scene [sta::find_scene slow]
+if {$slow_scene eq "NULL"} {
+    set slow_scene [sta::cmd_scene]
+}
+
+proc drives_registers_only {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc clock_buffer_output {inst} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        return NULL
+    }
+    return $net
+}
+
+# trunk: the buffers that a clock port drives
+set trunk {}
+foreach clock {clk_core hclk} {
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        lappend trunk [[$iterm getInst] getName]
+    }
+}
+
+set resized [dict create]
+foreach inst [$block getInsts] {
+    set net [clock_buffer_output $inst]
+    if {$net eq "NULL" || [$inst getName] in $trunk || ![drives_registers_only $net]} {
+        continue
+    }
+    set load [[sta::find_net [$net getName]] capacitance $slow_scene max]
+    set choice sg13g2_buf_16
+    foreach {master limit} $clock_buffer_loads {
+        if {$load * 1e12 <= $limit} {
+            set choice $master
+            break
+        }
+    }
+    if {$choice ne [[$inst getMaster] getName]} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$choice] 0]
+        dict incr resized $choice
+    }
+}
+utl::info FLW 960 "clock buffers resized: [dict get $resized]"
+estimate_parasitics -placement
+
+# The builder balances each gated branch coarsely, and its branches came out
+# up to 0.3 ns before the free registers. A branch whose mean arrival is
+# more than 0.1 ns early gets small buffers in front of its clock gate, one
+# at a time, so that the registers stay well inside the skew limit.
+set branch_window 0.10
+set branch_buffers 0
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / max(1, [llength $pins])}
+}
+
+proc gated_registers {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set output [clock_buffer_output $load]
+            if {$output ne "NULL"} {
+                lappend nets $output
+            } elseif {![[$load getMaster] isBlock]} {
+                lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+foreach clock {clk_core hclk} {
+    set free {}
+    set gates {}
+    foreach pin [get_pins [all_registers -clock [get_clocks $clock] -clock_pins]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set upstream [$iterm getNet]
+        while {[set driver [$upstream getFirstOutput]] ne "NULL" && [clock_buffer_output [$driver getInst]] ne "NULL"} {
+            set upstream [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+            lappend gates [$driver getInst]
+        } else {
+            lappend free $pin
+        }
+    }
+    set target [mean_arrival $free]
+    foreach gate [lsort -unique $gates] {
+        set pins [gated_registers $gate]
+        set clock_pin [get_pins [$gate getName]/CLK]
+        lassign [[$gate findITerm CLK] getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        for {set step 0} {$step < 4 && [mean_arrival $pins] < $target - $branch_window} {incr step} {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clock_branch_delay -net_name clock_branch_net]
+            [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+            incr branch_buffers
+            estimate_parasitics -placement
+        }
+    }
+}
+utl::info FLW 961 "delayed early gated branches with $branch_buffers buffers"
