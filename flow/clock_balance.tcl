@@ -43,6 +43,63 @@ foreach clock {clk_core hclk} {
     }
 }
 
+# The builder's H-tree leaves a gated branch's root driving every branch end
+# when the segments are shorter than the buffer spacing (16 on the loader's
+# process clock), over the kit's fanout limit of 8. Such a buffer is split
+# into copies on the same input net, each driving at most eight of the
+# loads, so that the branch keeps its depth and its delay.
+set fanout_limit 8
+set copies 0
+foreach inst [$block getInsts] {
+    set net [clock_buffer_output $inst]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set count [llength $loads]
+    if {$count <= $fanout_limit} {
+        continue
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
+    set groups [expr {($count + $fanout_limit - 1) / $fanout_limit}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set input [[$inst findITerm A] getNet]
+    for {set group 1} {$group < $groups} {incr group} {
+        set members [lmap pair [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $pair 0}]
+        set x 0
+        set y 0
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found member_x member_y
+            incr x $member_x
+            incr y $member_y
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] clock_split_buffer_$copies]
+        $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block clock_split_net_$copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr copies
+    }
+}
+global_connect
+utl::info FLW 962 "split clock buffers over the fanout limit into $copies copies"
+estimate_parasitics -placement
+
 set resized [dict create]
 foreach inst [$block getInsts] {
     set net [clock_buffer_output $inst]
