@@ -403,21 +403,110 @@ share.
 Clock trees
 -----------
 
-The `clk_core` tree starts at the south-centre pin and runs a trunk up the
-middle of the die. Its farthest sinks, the clock pins of the literal and
-occurrence pairs, lie about 2.4 mm from the pin, for an estimated insertion
-delay of 2.4 ns against the limit of 3.0 ns. The fifteen macro clock pins
-(five single-port macros with one each, five two-port macros with two) are
-balanced with the registers, not clocked ahead of them. Clocking them up to
-0.3 ns early would add margin to the reads and to hold at the macro inputs,
-but it takes the same time from setup at those inputs, and the worst setup
-path into a macro (the enable of ``u_cst_bank0``, computed in the cycle of
-the access) had 0.29 ns of slack at the slow corner in the sign-off before
-this choice. Hold at the macro inputs is met by delay cells beside the pins
-instead, as the timing closure section describes. The
-`hclk` tree serves the bus slave and the bus side of the crossings beside the
-south pins, against an insertion limit of 2.7 ns. The kit's fanout limit of 8
-binds the trees too.
+Both trees are built from the loads that they drive. The stock builder
+buffered every level with its inferred root buffer, a 16x buffer, so the
+first release held 963 of them (43,682 um2), and they drew 9.4 mW of the
+block's 20.2 mW on the workload. Most of that was the 16x buffers' own
+internal power and their 17 fF inputs. This plan keeps the 16x buffer for
+loads that need it and finds none in either tree.
+
+The `clk_core` pin stands at the middle of the south edge. An 8x root
+buffer beside it drives branch buffers, 8x again, placed at most 300 um
+apart up the middle of the die and out to the groups of sinks. The branches
+end in leaf buffers, 4x, each driving a cluster of at most eight register
+clock pins within 80 um. The fifteen macro clock pins (five single-port
+macros with one each, five two-port macros with two) and the clock inputs of
+the 38 clock gates on `clk_core` hang on a separate macro branch, in
+clusters of at most four within 300 um. Each clock gate starts a branch of
+its own with an 8x buffer, built in the same way. The `hclk` tree has the
+same levels on a smaller scale. It serves the bus slave and the bus side of
+the crossings beside the south pins, with four clock gates.
+
+========================  ===========  ================================================
+Level                     Cell         Load and spacing
+========================  ===========  ================================================
+clock pin                 port         driven at the chip by an `sg13g2_buf_4`
+root                      8x           the first branch buffers
+branches                  8x           at most 300 um of wire and the next buffers
+gated-branch root         8x           behind each `sg13g2_slgcp_1`
+leaves                    4x           at most 8 register clock pins within 80 um
+macro clusters            8x           at most 4 macro or gate clock pins within 300 um
+========================  ===========  ================================================
+
+Sizes follow the load. At the slow corner the output edge of a 4x buffer
+grows by about 1.44 ns per pF above 0.03 ns, so it reaches the clock-pin
+slew target of 0.15 ns at 0.082 pF. Less the flow's 20% margin, a 4x buffer
+takes at most 0.065 pF, an 8x buffer 0.13 pF and a 16x buffer 0.26 pF. A
+leaf of eight register clock pins (3.0 fF each) leaves 41 fF for wire,
+which is 235 um at the flow's 0.174 fF/um. The Steiner tree of eight pins in
+an 80 um circle is about 2.5 to 3 times its diameter, 200 to 240 um, so
+80 um is the cluster diameter. Eight is also the kit's fanout limit. A
+branch buffer 300 um from the next drives 52 fF of wire and an 8.7 fF input,
+which gives it an edge of about 0.08 ns, and the wire adds under 5 ps of its
+own, so the spacing could be longer. It is kept at 300 um so that branch
+edges stay close to the leaves' and the buffers' delay dominates.
+
+The builder gives every buffer of a gated branch the size of its root
+buffer, and it leaves the gated branches up to 0.3 ns before the free
+registers. Where a branch's segments are shorter than the buffer spacing,
+it also lets one buffer drive every branch end (16 on the loader's process
+clock), over the fanout limit. A script after the tree therefore splits such
+a buffer into copies on the same input net with at most eight loads each,
+so that the branch keeps its depth, then sizes every leaf buffer that
+drives register clock pins alone to the smallest size whose load fits the
+limits above, and delays each gated branch whose mean arrival is more than
+0.1 ns before the free registers' mean with 4x buffers in front of its gate,
+one at a time. Branch buffers keep the 8x size, because 4x branches added
+about 0.5 ns of insertion in a trial and pushed a macro clock pin past
+3.0 ns. The builder also adds a few balancing loads (unconnected
+inverters) on leaf nets, which the figures below count with the pins.
+
+Each clock gate stands where the placer puts it. Its output net pulls it
+to within 70 um of its registers' centroid, while the registers themselves
+spread up to 895 by 238 um (the best copy) and along the capture rows of the
+SRAM channels, so the gated branch is built from the gate outwards. No gate
+drives its registers directly, because an `sg13g2_slgcp_1` reaches the
+0.15 ns edge at about 20 fF and the smallest gated group has 16 registers.
+
+The macro clock pins are balanced with the registers, not clocked ahead of
+them. Clocking them up to 0.3 ns early would add margin to the reads and to
+hold at the macro inputs, but it takes the same time from setup at those
+inputs, and the worst setup path into a macro (the enable of
+``u_cst_bank0``, computed in the cycle of the access) had 0.29 ns of slack
+at the slow corner in the sign-off before this choice. Hold at the macro
+inputs is met by delay cells beside the pins instead, as the timing closure
+section describes.
+
+Clock nets route on Metal2 to Metal5 with the default rule. A wider rule
+would lower a resistance whose delay is already under 5 ps per branch, and
+raise the capacitance that every edge switches, so it does not pay for
+itself here.
+
+The estimate below comes from the tree stage, with the flow's wire model and
+the workload's activity from the sign-off power run of the first release,
+by ``make clock-tree-report``. The switched capacitance is counted at each
+net's own rate, so the gated branches, which hold 1,865 of the 2,976
+registers and are mostly stopped on the workload, add little. Internal
+power of the buffers and gates comes from their Liberty tables.
+
+================================  =========  =========  =================
+Nets, by buffers from the pin     Pins, pF   Wire, pF   Switching, mW
+================================  =========  =========  =================
+`clk_core`, 0 to 5                0.25       0.98       0.18
+`clk_core`, 6 to 9                1.75       3.46       0.33
+`clk_core`, 10 to 12              7.13       15.94      0.66
+`clk_core`, 13 and 14             3.63       3.19       1.02
+`hclk`, all                       0.76       0.84       0.05
+================================  =========  =========  =================
+
+Most of the switching is on the free-running leaves. That is 2.2 mW of
+switching and 2.25 mW of internal power, 4.46 mW in all
+against 9.42 mW for the first release's tree on the same activity (the same
+estimate gives 9.62 mW for that tree). The expected insertion at the slow
+corner is 2.01 to 2.45 ns at the `clk_core` registers and 2.18 to 2.49 ns
+at the macro clock pins, a skew of 0.47 ns, and 0.94 to 1.02 ns on `hclk`,
+against limits of 3.0 ns, 2.7 ns and 0.6 ns. The clock-pin edge is at most
+0.13 ns at the slow corner. The kit's fanout limit of 8 binds both trees.
 
 Timing closure
 --------------

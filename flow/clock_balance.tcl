@@ -1,22 +1,20 @@
-# Every leaf buffer, one that drives register clock pins only, gets the
-# smallest of the three sizes whose load, pins and wire at the slow corner,
-# stays within the size's limit for a 0.15 ns edge (the specification's
-# clock-tree plan derives the limits). The tree builder gives every buffer
-# of a gated branch the root buffer's size.
-set clock_buffer_loads {sg13g2_buf_4 0.065 sg13g2_buf_8 0.130 sg13g2_buf_16 0.260}
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set slow_scene [sta::find_scene slow]
 if {$slow_scene eq "NULL"} {
     set slow_scene [sta::cmd_scene]
 }
 
-proc drives_registers_only {net} {
+# a leaf net feeds registers, and maybe the builder's balancing loads, but no
+# further buffer, clock gate or macro
+proc is_leaf_net {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || ![$master isSequential]} {
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock] || [string match sg13g2_*lgcp_* [[$load getMaster] getName]]
+            || [clock_buffer_output $load] ne "NULL"} {
             return 0
         }
     }
@@ -35,6 +33,37 @@ proc clock_buffer_output {inst} {
     return $net
 }
 
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / max(1, [llength $pins])}
+}
+
+# register clock pins below a net, through clock buffers
+proc registers_below {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set output [clock_buffer_output $load]
+            if {$output ne "NULL"} {
+                lappend nets $output
+            } elseif {[[$load getMaster] isSequential] && ![[$load getMaster] isBlock]} {
+                lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
 # trunk: the buffers that a clock port drives
 set trunk {}
 foreach clock {clk_core hclk} {
@@ -46,8 +75,10 @@ foreach clock {clk_core hclk} {
 # The builder's H-tree leaves a gated branch's root driving every branch end
 # when the segments are shorter than the buffer spacing (16 on the loader's
 # process clock), over the kit's fanout limit of 8. Such a buffer is split
-# into copies on the same input net, each driving at most eight of the
-# loads, so that the branch keeps its depth and its delay.
+# into copies beside it on the same input net, each driving at most eight
+# of the loads, so that the branch keeps its depth and its delay. A copy at
+# its loads' centroid was tried first, and the long input wire behind the
+# weak clock gate made that branch 0.19 ns late.
 set fanout_limit 8
 set copies 0
 foreach inst [$block getInsts] {
@@ -75,15 +106,8 @@ foreach inst [$block getInsts] {
     set input [[$inst findITerm A] getNet]
     for {set group 1} {$group < $groups} {incr group} {
         set members [lmap pair [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $pair 0}]
-        set x 0
-        set y 0
-        foreach iterm $members {
-            lassign [$iterm getAvgXY] found member_x member_y
-            incr x $member_x
-            incr y $member_y
-        }
         set copy [odb::dbInst_create $block [$inst getMaster] clock_split_buffer_$copies]
-        $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $copy setLocation {*}[$inst getLocation]
         $copy setPlacementStatus PLACED
         set copy_net [odb::dbNet_create $block clock_split_net_$copies]
         $copy_net setSigType CLOCK
@@ -100,10 +124,58 @@ global_connect
 utl::info FLW 962 "split clock buffers over the fanout limit into $copies copies"
 estimate_parasitics -placement
 
+# The builder hangs a few registers on a net that also feeds further
+# buffers. Where they arrive more than 0.1 ns before the registers below
+# that net's buffers, they get a leaf buffer of their own: one such register
+# captured 0.45 ns early on the initial evaluation's words, which cost that
+# path its setup slack.
+set early_leaves 0
+foreach inst [$block getInsts] {
+    set net [clock_buffer_output $inst]
+    if {$net eq "NULL" || [is_leaf_net $net]} {
+        continue
+    }
+    set registers {}
+    set below {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$load getMaster] isBlock]} {
+            continue
+        }
+        set output [clock_buffer_output $load]
+        if {$output ne "NULL"} {
+            lappend below {*}[registers_below $output]
+        } elseif {[[$load getMaster] isSequential]} {
+            lappend registers [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            lassign [$iterm getAvgXY] found register_x register_y
+            incr x $register_x
+            incr y $register_y
+        }
+    }
+    if {$registers eq {} || $below eq {} || [mean_arrival $below] - [mean_arrival $registers] <= 0.1} {
+        continue
+    }
+    set count [llength $registers]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $registers \
+        -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+        -buffer_name clock_early_leaf -net_name clock_early_leaf_net]
+    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+    incr early_leaves
+}
+utl::info FLW 963 "gave $early_leaves groups of registers on branch nets a leaf buffer"
+estimate_parasitics -placement
+
+# Every leaf buffer gets the smallest of the three sizes whose load, pins and
+# wire at the slow corner, stays within the size's limit for a 0.15 ns edge
+# (the specification's clock-tree plan derives the limits). The tree builder
+# gives every buffer of a gated branch the root buffer's size.
+set clock_buffer_loads {sg13g2_buf_4 0.065 sg13g2_buf_8 0.130 sg13g2_buf_16 0.260}
 set resized [dict create]
 foreach inst [$block getInsts] {
     set net [clock_buffer_output $inst]
-    if {$net eq "NULL" || [$inst getName] in $trunk || ![drives_registers_only $net]} {
+    if {$net eq "NULL" || [$inst getName] in $trunk || ![is_leaf_net $net]} {
         continue
     }
     set load [[sta::find_net [$net getName]] capacitance $slow_scene max]
@@ -129,36 +201,6 @@ estimate_parasitics -placement
 set branch_window 0.10
 set branch_buffers 0
 
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    expr {$total / max(1, [llength $pins])}
-}
-
-proc gated_registers {gate} {
-    set pins {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set load [$iterm getInst]
-            set output [clock_buffer_output $load]
-            if {$output ne "NULL"} {
-                lappend nets $output
-            } elseif {![[$load getMaster] isBlock]} {
-                lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    return $pins
-}
-
 foreach clock {clk_core hclk} {
     set free {}
     set gates {}
@@ -179,10 +221,9 @@ foreach clock {clk_core hclk} {
     }
     set target [mean_arrival $free]
     foreach gate [lsort -unique $gates] {
-        set pins [gated_registers $gate]
+        set pins [registers_below [[$gate findITerm GCLK] getNet]]
         set clock_pin [get_pins [$gate getName]/CLK]
         lassign [[$gate findITerm CLK] getAvgXY] found x y
-        set dbu [$block getDbUnitsPerMicron]
         for {set step 0} {$step < 4 && [mean_arrival $pins] < $target - $branch_window} {incr step} {
             set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
