@@ -30,3 +30,13 @@ signoff-04,6_final,0.398,0.000,0.088,0,0,424816,clean checkout b171b5b through m
 eco-06,5_4_eco,0.447,0.000,0.089,0,not run,not measured,trial in a second work tree with SRAM slew buffers at 0.48 ns after every hold repair: 3 SRAM inputs still over (0.639 ns)
 signoff-05,6_final,0.290,0.000,0.069,0,0,429414,make signoff in the clean clone at 1e778ea: SIGNOFF PASS (30 passed); own scripts pass but the block model (2 ps over 0.20 ns)
 release-1.0,6_final,0.290,0.000,0.069,0,0,429414,"release 1.0 at 904e8b9 from an empty build: make signoff SIGNOFF PASS (32 passed) and all own scripts, then --release SIGNOFF PASS; views equal to the committed ones"
+cts-trA,4_cts,0.17,0.000,0.10,not run,not run,not measured,"tree trial: buffer list 4x 8x 16x, 16x root, 4x leaves within 80 um: 929 clock buffers (688 16x), 34,724 um2"
+cts-trB,4_cts,0.17,0.000,0.10,not run,not run,not measured,"tree trial: trA with a buffer every 300 um: 753 buffers, 26,741 um2, register arrivals 1.793 to 2.442 ns"
+cts-trC,4_cts,0.17,0.000,0.10,not run,not run,not measured,"tree trial: trB with an 8x tree buffer: 750 buffers (316 16x), 22,402 um2"
+cts-trD,4_cts,0.11,0.000,0.10,not run,not run,not measured,"tree trial: trC with an 8x root: no 16x left, 15,499 um2, but skew 0.93 ns from macro clusters up to 1,569 um across"
+cts-trE,4_cts,0.00,0.000,0.09,not run,not run,not measured,"tree trial: trC with a 4x root: 12,539 um2, a macro clock pin at 3.735 ns, over 3.0"
+cts-trF,4_cts,0.10,0.000,0.10,not run,not run,not measured,"tree trial: trC with a buffer every 500 um: 736 buffers (473 16x), 25,491 um2"
+cts-trG,4_cts,0.10,0.000,0.09,not run,not run,not measured,"tree trial: trD with macro clusters of 4 within 300 um: 762 buffers, 15,778 um2, skew 0.59 ns"
+cts-trH,4_cts,0.11,0.000,0.10,not run,not run,not measured,"tree trial: trC with macro clusters of 4 within 300 um: skew 0.36 ns but 318 16x buffers"
+cts-trI,4_cts,0.09,0.000,0.10,not run,not run,not measured,"tree trial: trD with macro clusters of 8 within 150 um: skew 0.71 ns"
+cts-trJ,5_1_grt,0.07,0.000,0.10,0,not run,not measured,"trG with leaf sizing and early gated branches delayed (flow/clock_balance.tcl): 773 buffers, 14,023 um2, skew 0.47 ns, clock 4.46 mW estimated on the workload's activity"

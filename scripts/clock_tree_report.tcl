@@ -8,6 +8,28 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# With SLS_ACTIVITY, the activity file of a sign-off power run annotates every
+# pin whose name it knows, and the new tree's buffers take theirs from the
+# gates and the clock. Without it, a gated branch counts at full clock
+# activity, so the clock figures are an upper bound on the workload's.
+set activity "default activity"
+if {[info exists ::env(SLS_ACTIVITY)] && $::env(SLS_ACTIVITY) ne ""} {
+    namespace eval ::so {}
+    source $::env(SLS_ACTIVITY)
+    set activity "activity of $::env(SLS_ACTIVITY)"
+}
+
+# SLS_OPEN_GATES names clock gates to count as held open, at the full rate
+# of their clock, to price a gate that a fault or mutant leaves enabled
+if {[info exists ::env(SLS_OPEN_GATES)]} {
+    foreach gate $::env(SLS_OPEN_GATES) {
+        set density [lindex [get_property [get_pins $gate/CLK] activity] 0]
+        set_power_activity -pins [get_pins $gate/GCLK] -density $density -duty 0.5
+        append activity ", $gate held open"
+    }
+}
+set typ [sta::find_scene typ]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slow [sta::find_scene slow]
@@ -33,11 +55,11 @@ foreach clock {clk_core hclk} {
     set frontier [list $net]
     set sinks 0
     set macro_pins 0
-    set stages {}
+    set other_loads 0
     set total_pin 0.0
     set total_wire 0.0
     puts "\n$clock"
-    puts [format "  %-5s %-34s %5s %7s %9s %9s %9s" level drivers nets fanout "pin fF" "wire fF" "slew ns"]
+    puts [format "  %-5s %-34s %5s %7s %9s %9s %9s %9s" level drivers nets fanout "pin fF" "wire fF" "slew ns" "switch uW"]
     while {[llength $frontier]} {
         set next {}
         set masters [dict create]
@@ -45,8 +67,17 @@ foreach clock {clk_core hclk} {
         set wire 0.0
         set loads 0
         set worst_slew 0.0
+        set switching 0.0
         foreach db_net $frontier {
             set sta_net [sta::find_net [$db_net getName]]
+            if {$typ ne "NULL"} {
+                set source [lindex [get_pins -quiet -of_objects [get_nets [$db_net getName]] -filter "direction==output"] 0]
+                if {$source eq ""} {
+                    set source [get_ports [$db_net getName]]
+                }
+                set density [lindex [get_property $source activity] 0]
+                set switching [expr {$switching + 0.5 * [$sta_net capacitance $typ max] * 1.2 * 1.2 * $density * 1e6}]
+            }
             set pin [expr {$pin + [$sta_net pin_capacitance $slow max] * 1e15}]
             set wire [expr {$wire + [$sta_net wire_capacitance $slow max] * 1e15}]
             set driver [lindex [$db_net getITerms] 0]
@@ -59,18 +90,20 @@ foreach clock {clk_core hclk} {
                 set inst [$iterm getInst]
                 set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max_rise]
                 set worst_slew [expr {max($worst_slew, $slew)}]
-                if {[is_repeater $inst] || [is_gate $inst]} {
-                    if {[[$iterm getMTerm] getName] in {A CLK}} {
-                        foreach output [$inst getITerms] {
-                            if {[$output isOutputSignal]} {
-                                lappend next [$output getNet]
-                            }
-                        }
+                set output_net NULL
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                        set output_net [$output getNet]
                     }
+                }
+                if {([is_repeater $inst] || [is_gate $inst]) && $output_net ne "NULL"} {
+                    lappend next $output_net
                 } elseif {[[$inst getMaster] isBlock]} {
                     incr macro_pins
-                } else {
+                } elseif {[[$inst getMaster] isSequential]} {
                     incr sinks
+                } else {
+                    incr other_loads
                 }
             }
             if {$level > 0} {
@@ -78,15 +111,15 @@ foreach clock {clk_core hclk} {
             }
         }
         set names [lmap {master count} $masters {format "%s x%d" [string map {sg13g2_ {}} $master] $count}]
-        puts [format "  %-5d %-34s %5d %7.1f %9.0f %9.0f %9.3f" $level [join $names ", "] [llength $frontier] \
-            [expr {double($loads) / [llength $frontier]}] $pin $wire $worst_slew]
+        puts [format "  %-5d %-34s %5d %7.1f %9.0f %9.0f %9.3f %9.0f" $level [join $names ", "] [llength $frontier] \
+            [expr {double($loads) / [llength $frontier]}] $pin $wire $worst_slew $switching]
         set total_pin [expr {$total_pin + $pin}]
         set total_wire [expr {$total_wire + $wire}]
         set frontier [lsort -unique [lsearch -all -inline -not $next NULL]]
         incr level
     }
-    puts [format "  %d register clock pins, %d macro clock pins, %.1f pF on pins, %.1f pF of wire" $sinks $macro_pins \
-        [expr {$total_pin / 1000}] [expr {$total_wire / 1000}]]
+    puts [format "  %d register clock pins, %d macro clock pins, %d other loads, %.1f pF on pins, %.1f pF of wire" \
+        $sinks $macro_pins $other_loads [expr {$total_pin / 1000}] [expr {$total_wire / 1000}]]
 }
 
 # buffers of the trees and clock gates
@@ -173,18 +206,8 @@ foreach clock {clk_core hclk} {
     }
 }
 
-# Power at the typical corner. With SLS_ACTIVITY, the activity file of a
-# sign-off power run annotates every pin whose name it knows, and the new
-# tree's buffers take theirs from the gates and the clock. Without it, a
-# gated branch counts at full clock activity, so the clock group is an upper
-# bound on the workload's.
-if {[sta::find_scene typ] ne "NULL"} {
-    set activity "default activity"
-    if {[info exists ::env(SLS_ACTIVITY)] && $::env(SLS_ACTIVITY) ne ""} {
-        namespace eval ::so {}
-        source $::env(SLS_ACTIVITY)
-        set activity "activity of $::env(SLS_ACTIVITY)"
-    }
+# power at the typical corner
+if {$typ ne "NULL"} {
     puts "\npower at the typical corner, $activity"
     report_power -scene typ
 }
