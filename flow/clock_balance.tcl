@@ -203,7 +203,7 @@ set branch_buffers 0
 
 foreach clock {clk_core hclk} {
     set free {}
-    set gates {}
+    set gates [dict create]
     foreach pin [get_pins [all_registers -clock [get_clocks $clock] -clock_pins]] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -214,13 +214,15 @@ foreach clock {clk_core hclk} {
             set upstream [[[$driver getInst] findITerm A] getNet]
         }
         if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
-            lappend gates [$driver getInst]
+            dict set gates [[$driver getInst] getName] [$driver getInst]
         } else {
             lappend free $pin
         }
     }
+    # gates in name order, so that the inserted buffers' names repeat from run to run
     set target [mean_arrival $free]
-    foreach gate [lsort -unique $gates] {
+    foreach name [lsort [dict keys $gates]] {
+        set gate [dict get $gates $name]
         set pins [registers_below [[$gate findITerm GCLK] getNet]]
         set clock_pin [get_pins [$gate getName]/CLK]
         lassign [[$gate findITerm CLK] getAvgXY] found x y
