@@ -4,11 +4,10 @@ Integration notes
 `sls_engine` is delivered as a hard macro, and the coprocessor carries two
 instances of it, each with its own problem-memory stream and its own bus
 slave. These notes give what the chip integration needs beyond the Interface
-document. The figures are those of the signed design, flow variant ``eco``
-built by ``make signoff`` in a fresh clone at commit 1e778ea
-(``runs/signoff-05.rst``), and each table names the run that measured them.
-The release 1.0 run rebuilt that design from an empty build folder, with
-equal views and figures (``runs/release-1.0.rst``).
+document. The figures are those of release 1.1, flow variant ``eco`` built by
+``make signoff`` from an empty build folder (``runs/release-1.1.rst``), and
+each table names the run that measured them. Release 1.0 differs only in its
+clock trees, and its figures stand in ``runs/release-1.0.rst``.
 
 Views
 -----
@@ -120,30 +119,30 @@ pins are counted apart from the registers.
 ========  =====================  ==========  ===============================  ==================================
 Clock     Sinks                  Count       Arrival                          Run
 ========  =====================  ==========  ===============================  ==================================
-clk_core  registers              2,814       1.983 to 2.494 ns, mean 2.237    ``make check-clocks`` on ``eco``,
+clk_core  registers              2,814       1.992 to 2.474 ns, mean 2.130    ``make check-clocks`` on ``eco``,
                                                                               sign-off's slow extraction
-                                                                              (``runs/signoff-05.rst``)
-clk_core  macro clock pins       15          2.036 to 2.483 ns, mean 2.285    same
-clk_core  all                    2,829       insertion 2.494 ns, skew 0.511   same
-hclk      registers              162         0.951 to 1.056 ns, mean 0.983    same
-hclk      all                    162         insertion 1.056 ns, skew 0.105   same
+                                                                              (``runs/release-1.1.rst``)
+clk_core  macro clock pins       15          2.071 to 2.320 ns, mean 2.214    same
+clk_core  all                    2,829       insertion 2.474 ns, skew 0.482   same
+hclk      registers              162         0.871 to 0.934 ns, mean 0.904    same
+hclk      all                    162         insertion 0.934 ns, skew 0.063   same
 ========  =====================  ==========  ===============================  ==================================
 
-The macro clock pins arrive 0.048 ns after the registers' mean on average.
+The macro clock pins arrive 0.084 ns after the registers' mean on average.
 The specification balances them with the registers rather than running
 them early, and gives its reason. By bank they are:
 
 =====================================  ==============  ===========================
 Macro clock pins                       Arrival, ns     Run
 =====================================  ==============  ===========================
-``u_lit_bank0/1`` A_CLK                2.270, 2.270    ``make check-clocks`` on ``eco``
-``u_occ_bank0/1`` A_CLK                2.197, 2.257    same
-``u_cst_bank0`` A_CLK, B_CLK           2.200, 2.036    same
-``u_cst_bank1`` A_CLK, B_CLK           2.317, 2.317    same
-``u_uns`` A_CLK, B_CLK                 2.483, 2.419    same
-``u_ofs`` A_CLK                        2.191           same
-``u_brk_bank0`` A_CLK, B_CLK           2.313, 2.313    same
-``u_brk_bank1`` A_CLK, B_CLK           2.348, 2.348    same
+``u_lit_bank0/1`` A_CLK                2.149, 2.149    ``make check-clocks`` on ``eco``
+``u_occ_bank0/1`` A_CLK                2.132, 2.106    same
+``u_cst_bank0`` A_CLK, B_CLK           2.273, 2.273    same
+``u_cst_bank1`` A_CLK, B_CLK           2.277, 2.277    same
+``u_uns`` A_CLK, B_CLK                 2.208, 2.208    same
+``u_ofs`` A_CLK                        2.071           same
+``u_brk_bank0`` A_CLK, B_CLK           2.320, 2.320    same
+``u_brk_bank1`` A_CLK, B_CLK           2.222, 2.222    same
 =====================================  ==============  ===========================
 
 The timing views carry the tree as clock-tree-path arcs on each clock pin,
@@ -154,12 +153,12 @@ the first tree buffers, which the chip's clock driver must drive.
 ========  ================  ==========================  ===============  =========================
 Clock     Corner            Tree, min to max (rise)     Pin load         Run
 ========  ================  ==========================  ===============  =========================
-clk_core  slow_1p08V_125C   1.634 to 2.121 ns           0.128 pF         ``make handoff`` on ``eco``
-clk_core  typ_1p20V_25C     1.069 to 1.366 ns           0.120 pF         same
-clk_core  fast_1p32V_m40C   0.740 to 0.995 ns           0.112 pF         same
-hclk      slow_1p08V_125C   0.709 to 0.812 ns           0.070 pF         same
-hclk      typ_1p20V_25C     0.455 to 0.526 ns           0.068 pF         same
-hclk      fast_1p32V_m40C   0.317 to 0.363 ns           0.067 pF         same
+clk_core  slow_1p08V_125C   1.661 to 2.120 ns           0.105 pF         ``make handoff`` on ``eco``
+clk_core  typ_1p20V_25C     1.042 to 1.311 ns           0.097 pF         same
+clk_core  fast_1p32V_m40C   0.699 to 0.857 ns           0.088 pF         same
+hclk      slow_1p08V_125C   0.658 to 0.721 ns           0.057 pF         same
+hclk      typ_1p20V_25C     0.414 to 0.454 ns           0.053 pF         same
+hclk      fast_1p32V_m40C   0.284 to 0.307 ns           0.050 pF         same
 ========  ================  ==========================  ===============  =========================
 
 Port budgets
@@ -194,15 +193,15 @@ Chains 0 to 6 and their scan ports count from `clk_core`, chain 7 from
 ========  ================  ==============================================  ===============  ===========================
 Clock     Corner            Reference register                              Early, late      Run
 ========  ================  ==============================================  ===============  ===========================
-clk_core  slow_1p08V_125C   ``u_search.u_ctrl.pick_cycles_max[5]``          2.024, 2.237 ns  ``make check-block-model``
+clk_core  slow_1p08V_125C   ``u_search.u_list.read_data[21]``               1.928, 2.131 ns  ``make check-block-model``
                                                                                              on ``eco``
-clk_core  fast_1p32V_m40C   ``u_search.u_assign.g_word[3].value[27]``       0.882, 0.975 ns  same
-hclk      slow_1p08V_125C   ``u_ahb.budget[14]``                            0.874, 0.966 ns  same
-hclk      fast_1p32V_m40C   ``u_ahb.transfer_address[11]``                  0.376, 0.416 ns  same
+clk_core  fast_1p32V_m40C   ``u_search.u_break0.queue[6]``                  0.781, 0.863 ns  same
+hclk      slow_1p08V_125C   ``u_ahb.budget[24]``                            0.818, 0.904 ns  same
+hclk      fast_1p32V_m40C   ``u_ahb.seed[31]``                              0.337, 0.372 ns  same
 ========  ================  ==============================================  ===============  ===========================
 
-The hand-off SDC files refer the budgets to ``u_bridge.start_issued`` on
-`clk_core` and ``u_ahb.budget[14]`` on `hclk`.
+The hand-off SDC files refer the budgets to ``u_search.u_list.slot_data[1][22]``
+on `clk_core` and ``u_ahb.budget[25]`` on `hclk`.
 
 The slack left on each port group at sign-off, timed flat on the final
 netlist with sign-off's extraction, is given below in ns. These equal
@@ -211,13 +210,13 @@ sign-off's own figures for the same paths to within 1 ps.
 ========  =========  ==============  =============  ==============  =============  ==================================
 Mode      Group      Setup, slow     Hold, slow     Setup, fast     Hold, fast     Run
 ========  =========  ==============  =============  ==============  =============  ==================================
-func      load in    1.335           0.514          3.715           0.128          ``make check-block-model`` on
+func      load in    1.349           0.622          3.722           0.195          ``make check-block-model`` on
                                                                                    ``eco``, flat
-func      ld_ready   3.523           0.918          4.273           0.301          same
-func      AHB in     9.394           0.347          10.630          0.112          same
-func      AHB, irq   5.622           0.785          7.996           0.268          same
-shift     scan in    22.133          0.471          22.876          0.170          same
-shift     scan out   22.078          0.514          23.136          0.172          same
+func      ld_ready   3.371           1.046          4.212           0.352          same
+func      AHB in     9.463           0.356          10.656          0.105          same
+func      AHB, irq   5.591           0.808          7.987           0.273          same
+shift     scan in    22.089          0.506          22.877          0.183          same
+shift     scan out   22.108          0.509          23.139          0.170          same
 ========  =========  ==============  =============  ==============  =============  ==================================
 
 Block model and flat timing
@@ -241,13 +240,13 @@ record check allows a slack to move.
 =========  =========  ==============  =============  ==============  =============  ==================================
 Mode       Group      Setup, slow     Hold, slow     Setup, fast     Hold, fast     Run
 =========  =========  ==============  =============  ==============  =============  ==================================
-func       load in    -0.080          +0.076         -0.015          +0.012         ``make check-block-model`` on
+func       load in    -0.080          +0.088         -0.019          +0.019         ``make check-block-model`` on
                                                                                     ``eco``, model minus flat
-func       ld_ready   +0.096          -0.087         +0.018          -0.016         same
-func       AHB in     -0.100          +0.078         -0.030          +0.023         same
-func       AHB, irq   +0.086          -0.069         +0.024          -0.018         same
-shift      scan in    -0.073          +0.075         -0.020          +0.012         same
-shift      scan out   +0.080          -0.078         +0.024          -0.021         same
+func       ld_ready   +0.096          -0.087         +0.022          -0.020         same
+func       AHB in     -0.083          +0.081         -0.025          +0.029         same
+func       AHB, irq   +0.078          -0.011         +0.021          +0.005         same
+shift      scan in    -0.070          +0.080         -0.017          +0.019         same
+shift      scan out   +0.088          -0.070         +0.021          -0.019         same
 =========  =========  ==============  =============  ==============  =============  ==================================
 
 A positive figure means that the model reads more slack than flat timing.
@@ -264,7 +263,7 @@ that step the load stream's hold read 0.20 ns too well at the slow corner.
 
 What remains comes mainly from the clock pins. The views are written
 without a driver there, so they assume a sharp edge, while the flat timing
-drives each clock pin with an `sg13g2_buf_4`, whose slew of 0.20 ns on
+drives each clock pin with an `sg13g2_buf_4`, whose slew of 0.21 ns on
 `clk_core` at the slow corner (hand-off netlist, parasitics and ``func``
 constraints of ``eco``) delays the first tree buffer. The later clock
 gives the flat timing more input setup and output hold slack and less input
@@ -329,7 +328,7 @@ domain, so no lockup latch is needed. Chain k runs from ``scan_in[k]`` to
 Chain    Clock       Length     Run
 =======  ==========  =========  ==================================================================
 0 to 6   clk_core    402 each   stitching after global placement, shifted through on the final
-                                netlist of ``eco`` (``runs/signoff-05.rst``)
+                                netlist of ``eco`` (``runs/release-1.1.rst``)
 7        hclk        162        same
 =======  ==========  =========  ==================================================================
 
@@ -365,18 +364,18 @@ and the two ring sides, as ideal sources.
 ======  ============  ==========  ===============================
 Rail    Worst drop    Of supply   Run
 ======  ============  ==========  ===============================
-VDD     1.65 mV       0.14%       ``runs/signoff-05.rst``
-VSS     1.32 mV       0.11%       ``runs/signoff-05.rst``
+VDD     0.76 mV       0.063%      ``runs/release-1.1.rst``
+VSS     0.70 mV       0.059%      ``runs/release-1.1.rst``
 ======  ============  ==========  ===============================
 
 The requirements allow 3% per rail, and in a hierarchy the drops of the
-levels add. The block uses 0.14% (1.65 mV), so the chip grid may use the
-remaining 2.86% per rail, 34.3 mV of 1.20 V, between its supply and the
+levels add. The block uses 0.07% (0.76 mV), so the chip grid may use the
+remaining 2.93% per rail, 35.2 mV of 1.20 V, between its supply and the
 block's straps. That share assumes that the chip holds every TopMetal2 strap
 of both rails within its drop along the whole strap, as the block's analysis
 did. A chip grid that joins the straps only at the block's edges must count
 the straps' own resistance in its share, about 18 ohm along each 2.7 mm
-strap at 0.0145 ohm per square. Each instance draws about 17 mA from each
+strap at 0.0145 ohm per square. Each instance draws about 12.5 mA from each
 rail on the workload.
 
 Power
@@ -385,23 +384,23 @@ Power
 ======================  ===========  =================================================  ==========================
 Figure                  Value        Conditions                                         Run
 ======================  ===========  =================================================  ==========================
-power on the workload   20.2 mW      typical corner (``typ_1p20V_25C``) with its         ``runs/signoff-05.rst``
+power on the workload   15.0 mW      typical corner (``typ_1p20V_25C``) with its         ``runs/release-1.1.rst``
                                      extraction, switching activity of the bench's
                                      workload run on the final netlist at 100 MHz
-clock network           9.4 mW       same                                               same
+clock network           4.3 mW       same                                               same
 registers               5.0 mW       same                                               same
 SRAM macros             4.7 mW       same                                               same
-combinational logic     1.1 mW       same                                               same
+combinational logic     1.0 mW       same                                               same
 ======================  ===========  =================================================  ==========================
 
-Leakage is 0.013 mW of the total. The two instances draw 40.3 mW together on
-that workload. Power was not computed at the slow or fast corner.
+Leakage is 0.012 mW of the total. The two instances draw 30.0 mW together on
+that workload. Release 1.0 drew 20.2 mW, 9.4 mW of it in the clock network. Power was not computed at the slow or fast corner.
 
 Antennas
 --------
 
 The block's own nets, its port nets up to the pins included, show no antenna
-violation in sign-off (``runs/signoff-05.rst``). OpenROAD's abstract carries no
+violation in sign-off (``runs/release-1.1.rst``). OpenROAD's abstract carries no
 antenna figures, so the chip's antenna check sees neither the gate behind a
 block input nor the diffusion behind a block output. The chip must place an
 `sg13g2_antennanp` diode beside each block input pin on its own net and

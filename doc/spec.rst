@@ -406,7 +406,7 @@ Clock trees
 Both trees are built from the loads that they drive. The stock builder
 buffered every level with its inferred root buffer, a 16x buffer, so the
 first release held 963 of them (43,682 um2), and they drew 9.4 mW of the
-block's 20.2 mW on the workload. Most of that was the 16x buffers' own
+block's 20.1 mW on the workload. Most of that was the 16x buffers' own
 internal power and their 17 fF inputs. This plan keeps the 16x buffer for
 loads that need it and finds none in either tree.
 
@@ -501,8 +501,8 @@ Nets, by buffers from the pin     Pins, pF   Wire, pF   Switching, mW
 
 Most of the switching is on the free-running leaves. That is 2.2 mW of
 switching and 2.25 mW of internal power, 4.46 mW in all
-against 9.42 mW for the first release's tree on the same activity (the same
-estimate gives 9.62 mW for that tree). The expected insertion at the slow
+against 9.41 mW that sign-off measured for the first release's tree on the
+same activity (the same estimate gives 9.62 mW for that tree). The expected insertion at the slow
 corner is 2.01 to 2.45 ns at the `clk_core` registers and 2.18 to 2.49 ns
 at the macro clock pins, a skew of 0.47 ns, and 0.94 to 1.02 ns on `hclk`,
 against limits of 3.0 ns, 2.7 ns and 0.6 ns. The clock-pin edge is at most

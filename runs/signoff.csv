@@ -4,17 +4,17 @@ sls_engine,bench_kflips_per_s,3575
 sls_engine,bench_occurrences_per_cycle,0.431
 sls_engine,bench_pick_cycles_max,9
 sls_engine,bench_write_cycles_max,6
-sls_engine,cell_area_um2,429414
+sls_engine,cell_area_um2,396753
 sls_engine,core_area_um2,4.44244e+06
 sls_engine,core_aspect,1.59868
 sls_engine,die_area_um2,4.63236e+06
 sls_engine,excepted_endpoints,4263
 sls_engine,exceptions,15
-sls_engine,hold_slack_ns,0.069297
+sls_engine,hold_slack_ns,0.105361
 sls_engine,max_delays_ns,10
 sls_engine,period_ns,10
-sls_engine,power_mw,20.159
-sls_engine,setup_slack_ns,0.290055
+sls_engine,power_mw,15.0173
+sls_engine,setup_slack_ns,0.246177
 sls_engine,synth_cells,18287
 sls_engine,timed_endpoints,15874
-sls_engine,wire_length_um,1.9865e+06
+sls_engine,wire_length_um,1.97155e+06
