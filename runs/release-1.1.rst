@@ -147,7 +147,22 @@ The flow to the ECO database took 33 minutes, and detailed routing ran
 beside the second clone's, so it took 11:40 against 8:35 alone. Sign-off
 took half of release 1.0's 59 minutes on this machine.
 
-``signoff run --release`` at the release commit follows in the next commit of this record.
+Release 1.1 is commit 591126b, which adds to 21e9651 only this record, the
+sign-off record, the run table and the documents. The first clone, moved to
+591126b, then ran ``signoff run signoff/sls_engine.toml --release`` with no
+pending list, in 18 minutes. The second clone, moved to 591126b as well,
+ran a plain ``make signoff``: the flow and the views were up to date, so it
+ran the whole sign-off, with the record check against the committed
+figures, and every own script. The verdicts::
+
+   --release:     SIGNOFF PASS sls_engine: 32 passed; not applicable: frozen, levels
+   make signoff:  SIGNOFF PASS sls_engine: 32 passed; not applicable: frozen, levels
+
+In both runs the rebuilt check held the committed views equal to the built
+ones and the record check held every main figure to ``runs/signoff.csv``.
+The release run leaves out the kit's extra DRC rules and the density check
+for a design of over 10,000 cells, and DRC and LVS take the four SRAM
+macros as the kit's black boxes, as in release 1.0.
 
 Before and after
 ----------------
@@ -239,13 +254,12 @@ gating touches it.
 Not run or not met
 ------------------
 
-The release run's ``make signoff`` ran with ``--record`` in a clone whose
-flow was built at 6fb53f8 and which was moved to 21e9651 before its
-sign-off stage. The record check therefore judged nothing in it, and it
-judged the committed record only in the release run. A whole ``make
-signoff`` started from an empty ``build/`` at the release commit itself,
-without ``--record``, was not run. The flow inputs of 6fb53f8, 21e9651 and
-the release commit are equal, and the second clone rebuilt the same views.
+Neither clone started ``make signoff`` at the release commit itself. Both
+built the flow and the views from an empty ``build/`` at 6fb53f8 and were
+moved to later commits before their sign-off stage. The flow inputs of
+6fb53f8, 21e9651 and 591126b are equal, so no stage was built again, and
+the two clones' databases and views were equal. The signing run's record
+check judged nothing, because that run wrote the record.
 
 Not met or left open: no clock-gate enable was changed (see above), the
 macro clock pins stand 0.084 ns after the registers' mean by choice, and the

@@ -42,4 +42,4 @@ cts-trI,4_cts,0.09,0.000,0.10,not run,not run,not measured,"tree trial: trD with
 cts-trJ,5_1_grt,0.07,0.000,0.10,0,not run,not measured,"trG with leaf sizing and early gated branches delayed (flow/clock_balance.tcl): 773 buffers, 14,023 um2, skew 0.47 ns, clock 4.46 mW estimated on the workload's activity"
 release-1.1-a,6_final,-0.037,-0.037,0.076,0,not run,not measured,"fresh clone at 76b7e71 stopped after its ECO; sign-off's timing, electrical, clock and power checks: power 15.00 mW, clock 4.30 mW, but setup miss into a register hung early on a branch net and a clock buffer with fanout 16"
 release-1.1-b,6_final,0.334,0.000,0.100,0,0,396675,"fresh clone at 2fe4b79: make signoff --record SIGNOFF PASS (31 passed), power 15.02 mW; dropped because a second clone built a different tree database (gate order by object handle)"
-release-1.1,6_final,0.246,0.000,0.105,0,0,396753,"fresh clones at 6fb53f8 built equal databases and views; make signoff --record at 21e9651 SIGNOFF PASS (31 passed), power 15.02 mW, clock 4.33 mW, all own scripts"
+release-1.1,6_final,0.246,0.000,0.105,0,0,396753,"release 1.1 at 591126b: fresh clones at 6fb53f8 built equal databases and views; make signoff --record at 21e9651 SIGNOFF PASS (31 passed) with all own scripts, then at 591126b --release and a plain make signoff both SIGNOFF PASS (32 passed); power 15.02 mW, clock 4.33 mW"
