@@ -143,9 +143,13 @@ global route           2:12        sign-off               28:38
 own scripts            4:07
 =====================  ==========  =====================  ==========
 
-The flow to the ECO database took 33 minutes, and detailed routing ran
-beside the second clone's, so it took 11:40 against 8:35 alone. Sign-off
-took half of release 1.0's 59 minutes on this machine.
+After the tree and again at global route the flow's estimate read setup
++0.12 ns and hold +0.10 ns, and global routing had no overflow on any layer
+(14.5% of the resources used, 2.44 m of wire). The ECO started from
++0.23 ns of setup on sign-off's extraction. The flow to the ECO database
+took 33 minutes, and detailed routing ran beside the second clone's, so it
+took 11:40 against 8:35 alone. Sign-off took half of release 1.0's 59
+minutes on this machine.
 
 Release 1.1 is commit 591126b, which adds to 21e9651 only this record, the
 sign-off record, the run table and the documents. The first clone, moved to
