@@ -43,8 +43,9 @@ With `scan_mode` at 1 and `scan_en` at 0, each domain's own reset follows its
 pin without the synchronizer's delay. The first access after `hresetn` rises
 then has no wait state, and a transfer held while `hresetn` is low completes
 in the `hclk` cycle in which the pin rises. Each domain still sees the other
-domain's reset through two synchronizer stages. The SRAM enables are held
-off, so a load or a run in `scan_mode` gives no defined result.
+domain's reset through two synchronizer stages. No SRAM macro receives a
+memory, read or write enable while `scan_mode` is 1, whatever the load stream
+and the bus do, so a load or a run in `scan_mode` gives no defined result.
 
 Load stream
 -----------

@@ -108,6 +108,12 @@ max = 5.0
 figure = "power_mw"
 max = 16.0
 
+# clock-gate, reset and SRAM enable rules on the kit cells, which hold in the mutants' netlist too
+[[extra_bench]]
+top = "sls_engine_tb"
+files = ["tb/sls_engine_tb.sv", "tb/sls_engine_rules.sv"]
+plusargs = ["+test=directed", "+test=reset_bus"]
+
 # the R13 fix undone, so the tail-cache refill read on u_uns meets a list write
 [[fault]]
 patch = "tests/faults/refill_on_list_write.patch"
