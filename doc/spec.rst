@@ -50,6 +50,14 @@ instantiated in a wrapper (`sram_sp_1024x64`, `sram_tp_1024x32`,
 `sram_tp_256x16`, `sram_sp_512x32`) that ties the BIST inputs inactive, ties
 `A_DLY` and `B_DLY` high and exposes the bit mask for field writes.
 
+A macro port makes an access only in a cycle whose memory enable is high. The
+wrapper asserts the read enable only for a read that its user requests, with
+the memory enable and never with the write enable of the same port, so no
+port reads a word that nothing captures. The write-only ports B of the
+clause-state, unsatisfied-list and break-score banks hold their write enable
+high and select the cycle by the memory enable alone. In `scan_mode` every
+memory, read and write enable is low.
+
 =================  ============  ======================================================
 Word               Bits          Field
 =================  ============  ======================================================
@@ -156,7 +164,10 @@ For a list F clause:
 * if the new count is 0, the clause is inserted into the unsatisfied list.
 
 A clause holds each variable at most once, so list T and list F share no
-clause and each list names a clause at most once. Every clause is therefore
+clause and each list names a clause at most once. A list F clause holds
+``f``, which was true before the flip, so it is not on the unsatisfied list
+until its own update inserts it, and a clause moved by a removal during the
+walk is never a list F clause whose update is still under way. Every clause is therefore
 updated at most once in a flip. Break-score changes add, so their order does
 not matter. The order of list operations does, because it decides the list
 and so every later draw, and it is defined here by the data alone.
@@ -226,6 +237,17 @@ asserts each limit in simulation.
 The next pick starts once every write of the walk has issued, including the
 break score of ``v``, the unsatisfied-list writes and the position writes of
 moved clauses. Its reads therefore see the final list and scores.
+
+A lane reads the next occurrence word of its list while it consumes the
+current one, and reads no word past the one that holds its list's last entry.
+It therefore issues one entry in every cycle, across word boundaries too,
+unless a stall named in this specification holds issue (a shared
+clause-state bank, a move, a full break queue). Each issued step reaches M one
+cycle after the step before it. When a walk makes no break-score request, the
+next P0 follows the M stage of its last step by at most 10 cycles. A flip
+whose walk issues ``S`` steps, ``m`` of which move a clause, and makes no
+break request then takes at most 9 + 6 + (``S`` - 1) + ``m`` + 10 cycles from
+its P0 to the next.
 
 Break units
 ~~~~~~~~~~~
@@ -327,7 +349,50 @@ releases.
 
 Each reset must be asserted for at least 100 ns. That covers two cycles of
 its own synchronizer and three of the other domain's at the slower clock
-(60 ns of `hclk`) with margin.
+(60 ns of `hclk`) with margin. Both clocks keep running while either reset is
+asserted, so every reset holds edges of both clocks.
+
+Every control register (valid bit, state register, counter, issue or
+in-flight flag) is cleared asynchronously by its domain's reset and holds its
+reset value from the assertion on. Data, address and read-capture registers
+have no reset. Each is read only after a valid bit or a new access has loaded
+it, so its content after a reset is unspecified and never reaches a port.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an `sg13g2_slgcp_1` inside `clock_gate`. The cell latches
+its enable while the clock is low, so in functional mode the gated clock rises
+only at an edge before which the enable was high. The test enable is
+`scan_en`, which opens every gate during shift and is low in functional mode.
+An enable is high only in a cycle in which the registers behind the gate must
+load. While the reset of a gate's own domain is asserted its enable is low,
+so no gated register loads during reset.
+
+======================================  ======  ======================================  ==============================
+Gate                                    Domain  Enable                                  Registers behind it
+======================================  ======  ======================================  ==============================
+``u_ahb.u_seed_gate``                   `hclk`  completed write of `SEED`               `SEED`
+``u_ahb.u_noise_gate``                  `hclk`  completed write of `NOISE`              `NOISE`
+``u_ahb.u_budget_gate``                 `hclk`  completed write of `BUDGET`             `BUDGET`
+``u_ahb.u_readout_gate``                `hclk`  acknowledge of a waiting readout        readout data
+``u_bridge.u_holding_gate``             core    readout request taken                   holding register
+``u_loader.u_header_gate``              core    header beat taken                       header fields
+``u_loader.u_process_gate``             core    any beat taken                          beat being checked and written
+``u_search.u_literal_gate0/1``          core    literal read issued in that bank        literal capture
+``u_search.u_state_gate0/1``            core    clause-state read issued in that bank   clause-state capture
+``u_search.u_pick.u_offset_gate``       core    offset read issued                      offset capture
+lane ``g_list[0].u_gate0/1``            core    occurrence read in flight in that bank  occurrence capture
+lane ``u_a_gate``                       core    step issued                             A-stage registers
+lane ``u_m_gate``                       core    step valid at A                         M-stage registers
+break unit ``u_a_gate``, ``u_b_gate``   core    break read issued on that port          break capture
+``u_search.u_list.u_capture_gate``      core    list read issued                        list capture
+``u_search.u_assign.g_word[w].u_gate``  core    flip or initial write of word ``w``     current assignment word ``w``
+``u_search.u_assign.u_best_gate``       core    best copy                               best assignment
+======================================  ======  ======================================  ==============================
+
+Each lane and each break unit has its own gates, so the design holds 42
+gates. Core stands for `clk_core`.
 
 Test
 ----

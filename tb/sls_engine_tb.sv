@@ -43,6 +43,9 @@ module sls_engine_tb;
   localparam int PICK_LIMIT = 12;
   localparam int WRITE_LIMIT = 7;
   localparam int PICK_CYCLES = 9;
+  localparam int FIRST_WRITE_CYCLES = 6;
+  localparam int FINISH_CYCLES = 10;
+  localparam int TIMING_SLACK = 10;
 
   // clocks
   real core_period = 10.0;
@@ -1344,6 +1347,8 @@ module sls_engine_tb;
   int model_unsat = 0;
   int model_best_count = 0;
   int model_flips = 0;
+  int model_steps = 0;
+  int model_moves = 0;
   logic [31:0] model_random = '0;
 
   function automatic logic [31:0] model_draw();
@@ -1429,6 +1434,7 @@ module sls_engine_tb;
       model_unsat++;
     end else if (removal) begin
       if (model_position[removed] != model_unsat - 1) begin
+        model_moves++;
         model_list[model_position[removed]] = model_list[model_unsat - 1];
         model_position[model_list[model_unsat - 1]] = model_position[removed];
       end
@@ -1495,7 +1501,9 @@ module sls_engine_tb;
           removal = model_update(true_clause, variable, 1'b1, own_change);
           insertion = model_update(false_clause, variable, 1'b0, own_change);
           model_remove_insert(removal, true_clause, insertion, false_clause);
+          model_steps++;
         end else begin
+          model_steps += int'(has_true) + int'(has_false);
           if (has_true) model_remove_insert(model_update(true_clause, variable, 1'b1, own_change), true_clause, 1'b0, 0);
           if (has_false) model_remove_insert(1'b0, 0, model_update(false_clause, variable, 1'b0, own_change), false_clause);
         end
@@ -1506,6 +1514,7 @@ module sls_engine_tb;
         true_clause = int'(model_entry[model_first[true_literal] + step][10:0]);
         model_remove_insert(model_update(true_clause, variable, 1'b1, own_change), true_clause, 1'b0, 0);
       end
+      model_steps += model_list_length[true_literal] + model_list_length[true_literal ^ 1];
       for (int step = 0; step < model_list_length[true_literal ^ 1]; step++) begin
         int false_clause;
         false_clause = int'(model_entry[model_first[true_literal ^ 1] + step][10:0]);
@@ -1558,6 +1567,8 @@ module sls_engine_tb;
     for (int v = 0; v < 512; v++) model_best[v] = model_value[v];
     model_best_count = model_unsat;
     model_flips = 0;
+    model_steps = 0;
+    model_moves = 0;
     while (model_unsat != 0 && model_flips < budget) model_flip(noise);
     expect_mem[0] = 32'h100;
     expect_mem[1] = model_unsat == 0 ? 32'h0A : 32'h12;
@@ -1677,6 +1688,38 @@ module sls_engine_tb;
     model_image();
   endtask
 
+  // variables 0 to 3 each hold the true literal of 188 clauses that keep two more true literals, and
+  // the false literal of one unsatisfied clause and three satisfied ones. Each flip then flips one of
+  // them, and lane F walks 47 occurrence words alone. Every list of those variables starts a word, and
+  // each word of list T lies in the other occurrence bank from lane F's word read in the same cycle.
+  localparam int LONG_HUBS = 4;
+  localparam int LONG_LENGTH = 188;
+
+  task automatic build_long_false(input logic [31:0] seed);
+    int clause;
+    model_variables = 64;
+    model_start(seed);
+    clause = 0;
+    for (int hub = 0; hub < LONG_HUBS; hub++) begin
+      int first;
+      int second;
+
+      // unsatisfied, at a clause parity opposite to lane F's entry of the same step
+      first = random_range(LONG_HUBS, 63);
+      do second = random_range(LONG_HUBS, 63); while (second == first);
+      set_clause(clause++, 3, false_literal(hub), false_literal(first), false_literal(second));
+
+      for (int i = 0; i < LONG_LENGTH + 3; i++) begin
+        first = random_range(LONG_HUBS, 63);
+        do second = random_range(LONG_HUBS, 63); while (second == first);
+        set_clause(clause++, 3, false_literal(hub) ^ (i < LONG_LENGTH ? 1 : 0), false_literal(first) ^ 1,
+                   false_literal(second) ^ 1);
+      end
+    end
+    model_clauses = clause;
+    model_image();
+  endtask
+
   bit built_request = 1'b0;
   string built_what = "";
 
@@ -1719,6 +1762,47 @@ module sls_engine_tb;
     end
     build_hub(32'h0000_4B1D);
     run_built("break score above 255", 32'h0000_4B1D, 16'h0000, 150);
+    test_walk_rate();
+  endtask
+
+  // the flips after the first, timed as the difference of a run of one flip and a whole run
+  task automatic test_walk_rate();
+    longint cycles [2];
+    int flips [2];
+    int steps [2];
+    int moves [2];
+    longint bound;
+    longint measured;
+    build_long_false(32'h0000_F0A7);
+    write_ok(ADDR_IRQ, 32'h1, "irq enable");
+    for (int run = 0; run < 2; run++) begin
+      hclk_wait(2);
+      irq_rise_cycle = 0;
+      irq_watch = 1'b1;
+      run_built(run == 0 ? "long false lists, one flip" : "long false lists", 32'h0000_F0A7, 16'h0000,
+                run == 0 ? 1 : 100);
+      irq_watch = 1'b0;
+      if (irq_rise_cycle == 0) fail("long false lists: no interrupt at the end of the run");
+      cycles[run] = irq_rise_cycle - start_end_cycle;
+      flips[run] = model_flips;
+      steps[run] = model_steps;
+      moves[run] = model_moves;
+    end
+    write_ok(ADDR_IRQ, 32'h0, "irq disable");
+    if (flips[0] != 1 || flips[1] != LONG_HUBS || steps[1] - steps[0] != (LONG_HUBS - 1) * LONG_LENGTH)
+      fail($sformatf("long false lists: %0d and %0d flips with %0d steps, not the problem that was built", flips[0],
+                     flips[1], steps[1] - steps[0]));
+
+    // Each flip gets the pick, the first write, one cycle for every later step, one for every move and
+    // the finish to the next pick. The slack covers where START and the interrupt fall on the clocks.
+    measured = cycles[1] - cycles[0];
+    bound = longint'(flips[1] - flips[0]) * (PICK_CYCLES + FIRST_WRITE_CYCLES - 1 + FINISH_CYCLES)
+            + longint'(steps[1] - steps[0]) + longint'(moves[1] - moves[0]) + TIMING_SLACK;
+    $display("long false lists: flips 2 to %0d issue %0d steps with %0d moves in %0d clk_core cycles, bound %0d",
+             flips[1], steps[1] - steps[0], moves[1] - moves[0], measured, bound);
+    if (measured > bound)
+      fail($sformatf("long false lists: flips 2 to %0d took %0d clk_core cycles for %0d steps, bound %0d",
+                     flips[1], measured, steps[1] - steps[0], bound));
   endtask
 
   // directed cases, budgets and the largest problem
