@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/sls_engine.toml
 
-.PHONY: all cases model bench mutants check signoff signoff-early ci clean
+.PHONY: all cases model bench mutants proofs check signoff signoff-early ci clean
 
 all: final
 
@@ -18,6 +18,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
+# equivalence proofs of the mutants that no test can tell apart
+proofs:
+	tests/proofs/access_live_reset.sh
+
 include flow/flow.mk
 include tests/checks.mk
 
@@ -27,6 +31,7 @@ signoff-early: place
 # the landing check: function with mutants and coverage, then the flow through global placement
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check-function
+	$(MAKE) --no-print-directory proofs
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory check-outline-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/check-early
