@@ -126,10 +126,11 @@ with no problem loaded, or a new header, leaves `UNSAT`, `BEST`, `FLIPS`,
 `BESTA` and `CURA` as they were. All of them are 0 after ``rst_core_n``.
 
 A header beat that carries `ld_last` is a short image. `ld_ready` is low
-while `rst_core_n` is asserted, for the first cycle after it ends, while a
-search is running and for one cycle in two during the offset section (each
-offset beat takes two writes of the offset store). The arrival of a header
-marks the previous problem unloaded.
+while `rst_core_n` is asserted and for the first three `clk_core` edges after
+it ends, so the earliest beat after the reset is taken at the fourth edge. It
+is also low while a search is running and for one cycle in two during the
+offset section (each offset beat takes two writes of the offset store). The
+arrival of a header marks the previous problem unloaded.
 
 Bus slave
 ---------

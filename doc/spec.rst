@@ -347,6 +347,14 @@ falls while the slave's own reset is still asserted is captured in flip-flops
 that no reset holds, and it completes with `ahb_readyout` low until the reset
 releases.
 
+A START write whose data phase ends after the bus side has seen
+``rst_core_n`` completes with ERROR, because that reset sets the busy bit. A
+START whose crossing meets ``hresetn`` alone starts no run, or a run that
+ends at the end of its current flip with stopped set. When the core samples
+the configuration after ``hresetn`` has cleared it, the run takes the reset
+values, whose budget of 0 ends it without a flip. The problem stays loaded in
+every case.
+
 Each reset must be asserted for at least 100 ns. That covers two cycles of
 its own synchronizer and three of the other domain's at the slower clock
 (60 ns of `hclk`) with margin. Both clocks keep running while either reset is

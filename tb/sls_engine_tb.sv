@@ -182,8 +182,10 @@ module sls_engine_tb;
   bit start_outstanding = 1'b0;
   bit pending_may = 1'b0;
   bit pending_known = 1'b0;
+  realtime reset_time = 0.0;
 
   task automatic assert_resets(input int kind);
+    reset_time = $realtime;
     if (kind != RESET_BUS) rst_core_n = 1'b0;
     if (kind != RESET_CORE) begin
       hresetn = 1'b0;
@@ -341,6 +343,7 @@ module sls_engine_tb;
   int transfer_waits [QUEUE_LENGTH];
   longint transfer_start [QUEUE_LENGTH];
   longint transfer_end [QUEUE_LENGTH];
+  realtime transfer_phase_time [QUEUE_LENGTH];
   bit bus_abort_on_reset = 1'b1;
   bit bus_aligned = 1'b0;
   bit bus_aborted = 1'b0;
@@ -365,6 +368,7 @@ module sls_engine_tb;
     transfer_resp[transfer_count] = 1'b0;
     transfer_rdata[transfer_count] = '0;
     transfer_waits[transfer_count] = 0;
+    transfer_phase_time[transfer_count] = -1.0;
     transfer_count++;
   endtask
 
@@ -460,6 +464,7 @@ module sls_engine_tb;
           data = next;
           next++;
           transfer_start[data] = core_cycle;
+          transfer_phase_time[data] = $realtime - 1.0;
           other_left = transfer_other_waits[data];
         end else begin
           data = -1;
@@ -1252,6 +1257,10 @@ module sls_engine_tb;
   bit irq_watch = 1'b0;
 
   always @(negedge hclk) if (irq_watch && irq && irq_rise_cycle == 0) irq_rise_cycle = core_cycle;
+
+  realtime irq_rise_time = 0.0;
+
+  always @(negedge hclk) if (irq_watch && irq && irq_rise_time == 0.0) irq_rise_time = $realtime - hclk_period / 2.0;
 
   task automatic test_workload();
     int samples;
@@ -2442,10 +2451,15 @@ module sls_engine_tb;
     read_expect(ADDR_IRQ, 32'h0, "IRQ after rst_core_n while idle");
     do_case("small", 10);
 
-    // a beat offered during the reset is taken only after it
+    // a beat offered during the reset is taken only after it, and not in the first cycle after it
     read_case("small");
     fork
       reset_pulse(RESET_CORE, 3.0, RESET_NS);
+      begin
+        @(posedge rst_core_n);
+        @(posedge clk_core);
+        if (ld_ready !== 1'b0) fail("rst_core_n with a beat offered: ld_ready high at the first clk_core edge after the release");
+      end
       begin
         core_wait(2);
         ld_valid = 1'b1;
@@ -2590,19 +2604,87 @@ module sls_engine_tb;
     do_case("small", 0);
   endtask
 
+  // reset points of the sweep, in cycles of each clock from the hclk edge that starts a crossing
+  localparam int CROSSING_READOUT = 0;
+  localparam int CROSSING_START = 1;
+  localparam int CROSSING_COMPLETION = 2;
+  localparam int OFFSET_BIAS = 32;
+  bit swept_core [3][96];
+  bit swept_hclk [3][96];
+
+  task automatic sweep_mark(input int crossing, input realtime anchor);
+    int core_offset;
+    int hclk_offset;
+    core_offset = int'($floor((reset_time - anchor) / core_period)) + OFFSET_BIAS;
+    hclk_offset = int'($floor((reset_time - anchor) / hclk_period)) + OFFSET_BIAS;
+    if (core_offset >= 0 && core_offset < 96) swept_core[crossing][core_offset] = 1'b1;
+    if (hclk_offset >= 0 && hclk_offset < 96) swept_hclk[crossing][hclk_offset] = 1'b1;
+  endtask
+
+  // hclk cycles first to last of a crossing, and the clk_core cycles that they span, each need a reset point
+  task automatic sweep_verdict(input string kind_name, input int crossing, input string crossing_name, input int first,
+                               input int last);
+    string missing;
+    missing = "";
+    for (int offset = first; offset <= last; offset++)
+      if (!swept_hclk[crossing][offset + OFFSET_BIAS]) missing = {missing, $sformatf(" hclk %0d", offset)};
+    for (int offset = 2 * first; offset <= 2 * last + 1; offset++)
+      if (!swept_core[crossing][offset + OFFSET_BIAS]) missing = {missing, $sformatf(" clk_core %0d", offset)};
+    if (missing != "") fail($sformatf("%s: no reset point in the %s crossing at cycle%s", kind_name, crossing_name, missing));
+    $display("%s swept the %s crossing in hclk cycles %0d to %0d and clk_core cycles %0d to %0d", kind_name, crossing_name,
+             first, last, 2 * first, 2 * last + 1);
+  endtask
+
+  // START alone, in a sweep whose reset may refuse it, cut it or let it through
+  localparam int START_POINTS = 40;
+  int start_outcome [3];
+
+  task automatic start_near_reset(input string what, input int kind);
+    core_reset_window = 1'b1;
+    queue_clear();
+    queue_write(ADDR_CTRL, 32'h1);
+    bus_execute(what);
+    core_reset_window = 1'b0;
+    start_outcome[(bus_aborted || !transfer_done[0]) ? 2 : int'(transfer_resp[0])]++;
+    if (!bus_aborted && transfer_done[0] && transfer_resp[0] && kind == RESET_BUS)
+      fail($sformatf("%s: START got ERROR with only hresetn asserted", what));
+  endtask
+
+  // after a minimum-length reset placed in a sweep: the first access if the reset is still on, then recovery
+  task automatic sweep_release(input string what, input int kind, input int step, input realtime release_at);
+    if ($realtime + hclk_period < release_at) begin
+      hclk_before(release_at);
+      first_access(what, kind, step);
+    end else begin
+      #(release_at - $realtime + 1.0);
+      hclk_wait(1);
+    end
+    recover(what, kind, kind == RESET_BUS ? KEPT_YES : KEPT_NO);
+  endtask
+
   // a reset placed in each cycle of a readout, and of a run's START and completion crossings
   task automatic test_sweep(input int kind);
     logic [31:0] value;
     logic resp;
     longint length;
+    realtime completion_time;
     int points;
+    int readout_waits;
+    int readout_points;
     string kind_name;
     kind_name = kind == RESET_CORE ? "rst_core_n" : (kind == RESET_BUS ? "hresetn" : "both resets");
     do_case("small", 0);
     save_readouts();
 
+    // the longest readout decides how far the readout points reach
+    read_all("readout length");
+    readout_waits = 0;
+    for (int i = 0; i < 37; i++) if (transfer_waits[i] > readout_waits) readout_waits = transfer_waits[i];
+    readout_points = int'((readout_waits + 4) * hclk_period / 5.0) + 1;
+    if (readout_points < 48) readout_points = 48;
+
     // readout handshake
-    for (int step = 0; step < 48; step++) begin
+    for (int step = 0; step < readout_points; step++) begin
       int index;
       realtime release_at;
       real offset;
@@ -2621,14 +2703,11 @@ module sls_engine_tb;
                        word_name(index), value, saved[index]));
       if (!bus_aborted && resp && kind == RESET_BUS)
         fail($sformatf("hresetn %0.1f ns into a readout: ERROR", offset));
-      if ($realtime + hclk_period < release_at) begin
-        hclk_before(release_at);
-        first_access($sformatf("%s readout step %0d", kind_name, step), kind, step);
-      end else begin
-        #(release_at - $realtime + 1.0);
-        hclk_wait(1);
+      if (transfer_phase_time[0] >= 0.0) begin
+        if ($realtime < release_at - RESET_NS) #(release_at - RESET_NS - $realtime + 0.1);
+        sweep_mark(CROSSING_READOUT, transfer_phase_time[0]);
       end
-      recover($sformatf("%s readout step %0d", kind_name, step), kind, KEPT_YES);
+      sweep_release($sformatf("%s readout step %0d", kind_name, step), kind, step, release_at);
       if (kind == RESET_BUS) begin
         read_all("after hresetn");
         compare_saved($sformatf("hresetn readout step %0d", step), 1'b0);
@@ -2637,37 +2716,132 @@ module sls_engine_tb;
       end
     end
 
-    // START and completion crossings
+    // START crossing, from the CTRL address phase until the core has sampled the configuration
+    for (int step = 0; step < START_POINTS; step++) begin
+      realtime release_at;
+      real offset;
+      string what;
+      offset = step * 5.0 + 0.5;
+      what = $sformatf("%s START step %0d", kind_name, step);
+      configure_case();
+      hclk_wait(1);
+      release_at = $realtime + offset + RESET_NS;
+      reset_pulse_later(kind, offset, RESET_NS);
+      start_near_reset(what, kind);
+      if (transfer_phase_time[0] >= 0.0) begin
+        if ($realtime < release_at - RESET_NS) #(release_at - RESET_NS - $realtime + 0.1);
+        sweep_mark(CROSSING_START, transfer_phase_time[0]);
+      end
+      sweep_release(what, kind, step, release_at);
+
+      // hresetn alone keeps the problem: no run, a run that the reset stopped, or one that never flipped
+      if (kind == RESET_BUS) begin
+        read_all(what);
+        if (got[1][STATUS_STOPPED] && got[4] != 0) rerun_check(what, run_mem[1], run_mem[2]);
+        else if (got[4] != 0) compare_expect(what);
+        clear_pending();
+      end
+      do_case("small", 0);
+    end
+
+    // START and completion crossings of a whole run
     configure_case();
     write_ok(ADDR_IRQ, 32'h1, "irq enable");
     irq_rise_cycle = 0;
+    irq_rise_time = 0.0;
     irq_watch = 1'b1;
     start_run("measure");
+    completion_time = -transfer_phase_time[0];
     wait_idle("measure", run_timeout_ns(run_mem[3]), 1'b0);
     irq_watch = 1'b0;
     length = irq_rise_cycle - start_end_cycle;
+    completion_time += irq_rise_time;
     clear_pending();
     points = 0;
     for (longint offset = 0; offset < length + 40; offset += (offset < 40 || offset > length - 50) ? 1 : length / 8 + 1) begin
-      configure_case();
-      start_run("crossing sweep");
-      reset_pulse(kind, offset * core_period + random_range(0, 9) * 0.5, RESET_NS);
-      points++;
-      recover($sformatf("%s %0d cycles after START", kind_name, offset), kind, kind == RESET_BUS ? KEPT_YES : KEPT_NO);
-      // a reset in the START crossing may clear SEED, NOISE and BUDGET before the core samples them
-      if (kind == RESET_BUS && offset > 12) begin
-        read_all("after hresetn in a run");
-        if (got[1][STATUS_STOPPED]) rerun_check($sformatf("hresetn %0d cycles after START", offset), run_mem[1], run_mem[2]);
-        else compare_expect($sformatf("hresetn %0d cycles after START", offset));
-        clear_pending();
-      end else begin
-        do_case("small", 0);
+      int halves;
+      // points half a cycle apart around the completion, because whole cycles with random jitter can
+      // step over a clk_core cycle of its crossing
+      halves = (offset >= length - 20 && offset <= length) ? 2 : 1;
+      for (int half = 0; half < halves; half++) begin
+        realtime start_time;
+        configure_case();
+        start_run("crossing sweep");
+        start_time = transfer_phase_time[0];
+        reset_pulse(kind, offset * core_period + random_range(0, 9) * 0.5 + half * 5.0, RESET_NS);
+        sweep_mark(CROSSING_START, start_time);
+        sweep_mark(CROSSING_COMPLETION, start_time + completion_time);
+        points++;
+        recover($sformatf("%s %0d cycles after START", kind_name, offset), kind, kind == RESET_BUS ? KEPT_YES : KEPT_NO);
+        // a reset in the START crossing may clear SEED, NOISE and BUDGET before the core samples them
+        if (kind == RESET_BUS && offset > 12) begin
+          read_all("after hresetn in a run");
+          if (got[1][STATUS_STOPPED]) rerun_check($sformatf("hresetn %0d cycles after START", offset), run_mem[1], run_mem[2]);
+          else compare_expect($sformatf("hresetn %0d cycles after START", offset));
+          clear_pending();
+        end else begin
+          do_case("small", 0);
+        end
       end
     end
-    $display("%s swept over 48 readout points and %0d run points", kind_name, points);
+    $display("%s swept over %0d readout points, %0d START points (%0d OKAY, %0d ERROR, %0d cut) and %0d run points", kind_name,
+             readout_points, START_POINTS, start_outcome[0], start_outcome[1], start_outcome[2], points);
+    sweep_verdict(kind_name, CROSSING_READOUT, "readout", 0, readout_waits);
+    sweep_verdict(kind_name, CROSSING_START, "START", 0, 5);
+    sweep_verdict(kind_name, CROSSING_COMPLETION, "completion", -5, -1);
   endtask
 
-  // resets of a random kind at random points of loads and runs
+  // random reads in the background, so that a reset can meet a readout in flight
+  bit traffic_on = 1'b0;
+  bit traffic_busy = 1'b0;
+  int traffic_reads = 0;
+
+  function automatic logic [11:0] traffic_address();
+    int pick;
+    pick = random_range(0, 9);
+    if (pick < 5) return word_address(random_range(0, 36));
+    if (pick == 5) return ADDR_LATENCY;
+    if (pick == 6) return ADDR_SIZE;
+    if (pick == 7) return ADDR_ID;
+    if (pick == 8) return ADDR_SEED;
+    return ADDR_IRQ;
+  endfunction
+
+  always begin
+    logic [31:0] value;
+    logic resp;
+    wait (traffic_on);
+    traffic_busy = 1'b1;
+    core_reset_window = 1'b1;
+    bus_wait_limit = 40;
+    while (traffic_on) begin
+      bus_read(traffic_address(), value, resp);
+      traffic_reads++;
+      if (traffic_on) hclk_wait(random_range(0, 2));
+    end
+    bus_wait_limit = READOUT_WAITS_MAX;
+    core_reset_window = 1'b0;
+    traffic_busy = 1'b0;
+  end
+
+  // a minimum-length reset that meets the background reads, then an access in the first cycle after it
+  bit traffic_met = 1'b0;
+
+  task automatic reset_in_traffic(input int kind, input string what, input int choice);
+    realtime release_at;
+    hclk_wait(1);
+    release_at = $realtime + random_range(1, 7) + RESET_NS;
+    reset_pulse_later(kind, release_at - RESET_NS - $realtime, RESET_NS);
+    #(release_at - RESET_NS - $realtime + 0.1);
+    traffic_met = bus_request;
+    traffic_on = 1'b0;
+    wait (!traffic_busy);
+    if ($realtime > release_at) fail($sformatf("%s: bench read still on the bus when the reset ended", what));
+    hclk_before(release_at);
+    first_access(what, kind, choice);
+  endtask
+
+  // resets of each kind at random points of loads and runs, with reads in flight
   task automatic test_random();
     string names [6];
     int rounds;
@@ -2680,25 +2854,32 @@ module sls_engine_tb;
       name = names[random_range(0, 5)];
       kind = random_range(1, 3);
       where = random_range(0, 2);
+
+      // every kind at every point first
+      if (round < 9) begin
+        kind = round % 3 + 1;
+        where = round / 3;
+      end
+
       read_case(name);
       ld_check = 1'b0;
       ld_abort_on_core_reset = 1'b1;
       if (where == 0) begin
+        traffic_on = 1'b1;
         fork
           load_image(random_range(0, 30));
           begin
             core_wait(random_range(1, beat_count + 10));
-            reset_before_access(kind, RESET_NS);
-            first_access($sformatf("random round %0d", round), kind, random_range(0, 4));
+            reset_in_traffic(kind, $sformatf("random round %0d", round), random_range(0, 4));
           end
         join
       end else begin
         load_image(0);
         configure(run_mem[1], run_mem[2], where == 1 ? run_mem[3] : 32'hFFFF_FFFF);
         start_run("random");
+        traffic_on = 1'b1;
         hclk_wait(random_range(1, 600));
-        reset_before_access(kind, RESET_NS);
-        first_access($sformatf("random round %0d", round), kind, random_range(0, 4));
+        reset_in_traffic(kind, $sformatf("random round %0d", round), random_range(0, 4));
       end
       ld_abort_on_core_reset = 1'b0;
       core_wait(4);
@@ -2710,7 +2891,9 @@ module sls_engine_tb;
         else if (where == 1) compare_expect($sformatf("random round %0d", round));
         clear_pending();
       end
-      $display("random round %0d: %s, reset kind %0d, point %0d", round, name, kind, where);
+      $display("random round %0d: %s, reset kind %0d, point %0d, read in flight %0d, reads %0d", round, name, kind, where,
+               traffic_met, traffic_reads);
+      traffic_reads = 0;
       do_case(name, random_range(0, 3) * 10);
     end
   endtask
@@ -2772,6 +2955,16 @@ module sls_engine_tb;
     if (!rst_core_n !== 1'b1) fail("bench: rst_core_n released before the accesses ended");
     while (!rst_core_n) hclk_wait(1);
     recover("rst_core_n in scan_mode", RESET_CORE, KEPT_NO);
+
+    // A load and a run in scan_mode give no defined result, but they must end and leave the bus
+    // working. The run is stopped at once, because its walks follow whatever the idle SRAMs return.
+    read_case("small");
+    load_image(0);
+    configure(run_mem[1], run_mem[2], 32'h0000_0001);
+    start_run("run in scan_mode");
+    write_ok(ADDR_CTRL, 32'h2, "STOP in scan_mode");
+    wait_idle("run in scan_mode", 200_000, 1'b0);
+    read_expect(ADDR_ID, ID_UPPER | 32'(lanes), "ID after a run in scan_mode");
 
     // functional mode again, from both resets
     scan_mode = 1'b0;
