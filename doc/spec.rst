@@ -411,6 +411,28 @@ first stage. Clock gates are `sg13g2_slgcp_1` behind `clock_gate`, with the
 test enable on `scan_en`. In `scan_mode` the SRAM enables are held off and the
 reset synchronizers are bypassed. Shift runs at 25 MHz on both clock pins.
 
+Verification
+------------
+
+The self-checking bench drives only the ports and compares every readout
+with the reference model. Its twelve runs are the workload, the directed
+cases, budgets, the largest problems with the walk-rate check, malformed
+images, the bus protocol, each reset alone, the three reset sweeps and a
+random run. A rule bench adds checkers bound to every `sg13g2_slgcp_1` and
+every SRAM macro port, which check the rules of the Clock gates section and
+of the macro enables under Memories. It runs the directed and ``reset_bus``
+runs.
+
+A reset test must cover every ``hclk`` and every ``clk_core`` cycle of these
+spans. A readout is in flight from the first cycle of its data phase until it
+completes. START is in flight from the first cycle of its data phase until
+the core samples the configuration, within six ``hclk`` cycles. The
+completion is in flight for the five ``hclk`` cycles before the busy bit
+clears.
+
+A mutant that no port and no rule can see is answered by a proof under
+``tests/proofs/``. ``make proofs`` runs them.
+
 Floorplan
 ---------
 
