@@ -1,5 +1,15 @@
 `timescale 1ns/1ps
 
+package rule_report;
+
+  task automatic violation(input string path, input string rule, input string text);
+    $display("BENCH FAIL %s: %s in %s at %0.3f ns", rule, text, path, $realtime);
+    $error("%s: %s in %s", rule, text, path);
+    $finish;
+  endtask
+
+endpackage
+
 module clock_gate_rules (
   input wire clock,
   input wire enable,
@@ -44,12 +54,6 @@ module clock_gate_rules (
 
   initial path = $sformatf("%m");
 
-  task automatic violation(input string rule, input string text);
-    $display("BENCH FAIL %s: %s in %s at %0.3f ns", rule, text, path, $realtime);
-    $error("%s: %s in %s", rule, text, path);
-    $finish;
-  endtask
-
   // enable as the cell latches it while the clock is low
   logic latched_enable;
 
@@ -64,16 +68,16 @@ module clock_gate_rules (
     bit core_now;
     bit bus_now;
 
-    if (!latched_enable) violation("clock gating", "gated clock rose with its enable low");
+    if (!latched_enable) rule_report::violation(path, "clock gating", "gated clock rose with its enable low");
 
     core_now = rose_now(sls_engine_tb.clk_core, core_rise, core_fall);
     bus_now = rose_now(sls_engine_tb.hclk, bus_rise, bus_fall);
     if (domain == DOMAIN_UNKNOWN && core_now != bus_now) domain = core_now ? DOMAIN_CORE : DOMAIN_BUS;
 
     if (domain == DOMAIN_CORE && held_low(sls_engine_tb.rst_core_n, core_reset_fall, core_reset_rise))
-      violation("reset", "clk_core gate opened while rst_core_n is asserted");
+      rule_report::violation(path, "reset", "clk_core gate opened while rst_core_n is asserted");
     if (domain == DOMAIN_BUS && held_low(sls_engine_tb.hresetn, bus_reset_fall, bus_reset_rise))
-      violation("reset", "hclk gate opened while hresetn is asserted");
+      rule_report::violation(path, "reset", "hclk gate opened while hresetn is asserted");
   end
 
 endmodule
@@ -89,20 +93,14 @@ module sram_port_rules (
 
   initial path = $sformatf("%m");
 
-  task automatic violation(input string rule, input string text);
-    $display("BENCH FAIL %s: %s in %s at %0.3f ns", rule, text, path, $realtime);
-    $error("%s: %s in %s", rule, text, path);
-    $finish;
-  endtask
-
   // The write ports of the clause-state, list and break banks hold their write
   // enable high and choose the cycle by the memory enable alone, which the macro
   // allows, so a write enable without the memory enable is not checked.
   always @(posedge clock) begin
-    if (read_enable && !memory_enable) violation("SRAM enables", "read enable without memory enable");
-    if (read_enable && write_enable) violation("SRAM enables", "read enable with write enable");
+    if (read_enable && !memory_enable) rule_report::violation(path, "SRAM enables", "read enable without memory enable");
+    if (read_enable && write_enable) rule_report::violation(path, "SRAM enables", "read enable with write enable");
     if (sls_engine_tb.scan_mode && (memory_enable || write_enable || read_enable))
-      violation("SRAM enables", "enable asserted in scan_mode");
+      rule_report::violation(path, "SRAM enables", "enable asserted in scan_mode");
   end
 
 endmodule
