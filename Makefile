@@ -21,6 +21,7 @@ mutants:
 # equivalence proofs of the mutants that no test can tell apart
 proofs:
 	tests/proofs/access_live_reset.sh
+	tests/proofs/lane_false_hit.sh
 
 include flow/flow.mk
 include tests/checks.mk

@@ -86,7 +86,9 @@ V is odd, are written to the stores but never read.
 The occurrence lists and offsets must describe the literal image exactly:
 each literal of each clause appears once in the list of that literal, and the
 list of a literal that appears nowhere is marked empty. The loader does not
-check this. A search on an inconsistent image gives undefined results but
+check this. The search relies on it, because on a consistent image the count
+held for each clause equals the number of its true literals at the start of
+every flip. A search on an inconsistent image gives undefined results but
 never hangs the bus or the stream.
 
 Errors

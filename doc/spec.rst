@@ -165,9 +165,11 @@ For a list F clause:
 
 A clause holds each variable at most once, so list T and list F share no
 clause and each list names a clause at most once. A list F clause holds
-``f``, which was true before the flip, so it is not on the unsatisfied list
-until its own update inserts it, and a clause moved by a removal during the
-walk is never a list F clause whose update is still under way. Every clause is therefore
+``f``, which was true before the flip, so its count is at least 1 when the
+walk starts, and a list T clause holds ``t``, which was false, so its count is
+at most 3. A list F clause is therefore not on the unsatisfied list until its
+own update inserts it, and a clause moved by a removal during the walk is
+never a list F clause whose update is still under way. Every clause is therefore
 updated at most once in a flip. Break-score changes add, so their order does
 not matter. The order of list operations does, because it decides the list
 and so every later draw, and it is defined here by the data alone.
@@ -300,6 +302,11 @@ three cycles after its request, and its word arrives two cycles after the
 read, before any removal takes a tail clause from it. The bound rests on the
 move stall alone, and simulation asserts it. The pick's list read comes after
 the last list write of the walk, so it never meets a list write either.
+
+A moved clause is always on the list, because it is the tail entry. With
+``LANES`` = 2 lane F never removes, and a clause in its E or A stage is not on
+the list, so lane F's comparison with moved clauses never matches. It is kept
+so that both lanes are built alike.
 
 Clause-state forwarding between lanes is not needed, because a clause is
 updated at most once in a flip. The only clause-state field that can change

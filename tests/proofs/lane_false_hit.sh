@@ -1,0 +1,74 @@
+#!/bin/bash
+set -euo pipefail
+work=build/proofs/lane_false_hit
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+mkdir -p "$work"
+rm -f "$work"/*.log "$work"/*.il
+failures=0
+
+fail() {
+    echo "lane_false_hit: FAIL, $1" | tee -a "$work/summary.log"
+    failures=$((failures + 1))
+}
+
+# the model as specified, and the two controls
+for variant in spec any_count no_compare; do
+    if ! timeout 300 yosys -q -l "$work/model_$variant.log" \
+            -p "tcl tests/proofs/lane_false_hit_model.tcl $kit $work/$variant.il $variant $files" \
+            > "$work/model_$variant.out" 2>&1; then
+        grep '^PROOF\|ERROR' "$work/model_$variant.out" | tee -a "$work/summary.log" || true
+        fail "the $variant model was not built"
+    fi
+done
+if [ "$failures" -ne 0 ]; then
+    exit 1
+fi
+grep '^PROOF' "$work/model_spec.out" | tee -a "$work/summary.log"
+
+run_task() {
+    local task=$1
+    local status=0
+    (cd tests/proofs && timeout 600 sby -f -d "../../$work/$task" lane_false_hit.sby "$task") \
+        > "$work/sby_$task.log" 2>&1 || status=$?
+    grep 'summary: \|DONE' "$work/sby_$task.log" | grep -v 'Elapsed process\|trace:' \
+        | sed "s/^SBY .*\] /$task: /" | tee -a "$work/summary.log"
+    return $status
+}
+
+# the mutant needs lane F's A stage to meet a move of its own clause
+status=0
+run_task prove || status=$?
+if [ "$status" -ne 0 ] || ! grep -q 'successful proof by k-induction' "$work/sby_prove.log"; then
+    fail "the proof did not pass (status $status)"
+fi
+
+# lane F's A stage does meet moves, and the tracked clause takes every list operation
+status=0
+run_task cover || status=$?
+for point in meet meet_tracked tracked_moved tracked_removed tracked_inserted; do
+    if ! grep -q "reached cover statement lane_false_hit_check.$point " "$work/sby_cover.log"; then
+        fail "cover point $point was not reached (status $status)"
+    fi
+done
+
+# Without the count rule of list F the clause can still be listed when lane F
+# reads it, and the property itself must fail.
+status=0
+run_task any_count || status=$?
+if [ "$status" -ne 2 ] || ! grep -q 'failed assertion lane_false_hit_check.hit ' "$work/sby_any_count.log"; then
+    fail "the control without the count rule did not fail on hit (status $status)"
+fi
+
+# without lane T's compare in A a removal takes a stale position
+status=0
+run_task no_compare || status=$?
+if [ "$status" -ne 2 ] || ! grep -q 'failed assertion lane_false_hit_check.removed ' "$work/sby_no_compare.log"; then
+    fail "the control without lane T's compare did not fail on removed (status $status)"
+fi
+
+if [ "$failures" -ne 0 ]; then
+    exit 1
+fi
+echo "lane_false_hit: PASS in ${SECONDS} s" | tee -a "$work/summary.log"
