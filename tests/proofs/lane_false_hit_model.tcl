@@ -5,25 +5,7 @@ set model [lindex $argv 1]
 set variant [lindex $argv 2]
 set files [lrange $argv 3 end]
 
-proc names {args} {
-    set listing [tee -q -s result.string select -list {*}$args]
-    set found {}
-    foreach line [split $listing "\n"] {
-        if {[regexp {^[^/ ]+/(\S+)$} $line -> name]} {
-            lappend found $name
-        }
-    }
-    return $found
-}
-
-proc one {what args} {
-    set found [names {*}$args]
-    if {[llength $found] != 1} {
-        puts "PROOF ERROR: expected one $what, found [llength $found]: $found"
-        exit 2
-    }
-    return [lindex $found 0]
-}
+source [file join [file dirname [info script]] selection.tcl]
 
 read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_slang --top sls_search {*}$files

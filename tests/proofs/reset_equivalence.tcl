@@ -4,25 +4,7 @@ set register [lindex $argv 0]
 set kit [lindex $argv 1]
 set files [lrange $argv 2 end]
 
-proc names {args} {
-    set listing [tee -q -s result.string select -list {*}$args]
-    set found {}
-    foreach line [split $listing "\n"] {
-        if {[regexp {^[^/ ]+/(\S+)$} $line -> name]} {
-            lappend found $name
-        }
-    }
-    return $found
-}
-
-proc one {what args} {
-    set found [names {*}$args]
-    if {[llength $found] != 1} {
-        puts "PROOF ERROR: expected one $what, found [llength $found]: $found"
-        exit 2
-    }
-    return [lindex $found 0]
-}
+source [file join [file dirname [info script]] selection.tcl]
 
 # kit cells stay black boxes
 read_liberty -lib \
