@@ -1,6 +1,7 @@
 module sls_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        stop_request,

@@ -1,6 +1,7 @@
 module sls_init (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [9:0]  num_vars,
   input  logic [11:0] num_clauses,

@@ -1,6 +1,7 @@
 module sls_prng (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load,
   input  logic [31:0] seed,
   input  logic        draw,

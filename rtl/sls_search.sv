@@ -132,6 +132,7 @@ module sls_search #(
   sls_ctrl u_ctrl (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .start            (start),
     .stop_request     (stop_request),
     .abort            (abort),
@@ -171,12 +172,13 @@ module sls_search #(
   logic [31:0] draw_value;
 
   sls_prng u_prng (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .load  (prng_load),
-    .seed  (seed),
-    .draw  (pick_draw || init_draw),
-    .value (draw_value)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (prng_load),
+    .seed    (seed),
+    .draw    (pick_draw || init_draw),
+    .value   (draw_value)
   );
 
   // assignments
@@ -418,6 +420,7 @@ module sls_search #(
   sls_init u_init (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (init_start),
     .num_vars        (num_vars),
     .num_clauses     (num_clauses),

@@ -39,9 +39,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--instances', required=True, help='power/instances.tsv of a sign-off run')
     parser.add_argument('--activity', required=True, help='activity/activity.tcl of the same run')
-    parser.add_argument('--clock-rate', type=float, default=2e8, help='edges per second of a free clock')
+    parser.add_argument('--clock-rate', type=float, default=2e8, help='edges per second of free clk_core')
+    parser.add_argument('--bus-clock-rate', type=float, default=0.9985e8, help='edges per second of free hclk')
+    parser.add_argument('--bus-prefix', nargs='*', default=['u_ahb.', 'u_bus_reset.'], help='instances on hclk')
     parser.add_argument('--quiet-ratio', type=float, default=0.01, help='output edges per clock edge counted as quiet')
     parser.add_argument('--rows', type=int, default=30)
+    parser.add_argument('--all', action='store_true', help='list every free group, quiet or not')
     arguments = parser.parse_args()
 
     activity = read_activity(arguments.activity)
@@ -53,12 +56,16 @@ def main():
     if missing:
         sys.exit(f'{len(missing)} registers without clock activity, first {missing[0]}')
 
-    free = [(name, power) for name, power in registers if activity[name + '.CLK'] >= 0.95 * arguments.clock_rate]
-    gated = [(name, power) for name, power in registers if activity[name + '.CLK'] < 0.95 * arguments.clock_rate]
+    def clock_rate(name):
+        on_bus = any(name.startswith(prefix) for prefix in arguments.bus_prefix)
+        return arguments.bus_clock_rate if on_bus else arguments.clock_rate
+
+    free = [(name, power) for name, power in registers if activity[name + '.CLK'] >= 0.95 * clock_rate(name)]
+    gated = [(name, power) for name, power in registers if activity[name + '.CLK'] < 0.95 * clock_rate(name)]
     quiet = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for name, power in free:
         output = activity.get(name + '.Q', 0.0)
-        if output < arguments.quiet_ratio * arguments.clock_rate:
+        if arguments.all or output < arguments.quiet_ratio * clock_rate(name):
             group = quiet[group_name(name)]
             group[0] += 1
             group[1] += power
@@ -69,7 +76,10 @@ def main():
     print(f'on free clocks {len(free)}, {sum(p for _, p in free) * 1e3:.3f} mW')
     count = sum(group[0] for group in quiet.values())
     power = sum(group[1] for group in quiet.values())
-    print(f'free, output changing on under {arguments.quiet_ratio:.0%} of clock edges: {count}, {power * 1e3:.3f} mW')
+    if arguments.all:
+        print(f'free, every group: {count}, {power * 1e3:.3f} mW')
+    else:
+        print(f'free, output changing on under {arguments.quiet_ratio:.0%} of clock edges: {count}, {power * 1e3:.3f} mW')
     print(f'{"register":64} {"bits":>5} {"uW":>8} {"Q edges/s per bit":>18}')
     for name, (bits, power, output) in sorted(quiet.items(), key=lambda item: -item[1][1])[:arguments.rows]:
         print(f'{name[:64]:64} {bits:5d} {power * 1e6:8.1f} {output / bits:18.3g}')
