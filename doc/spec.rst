@@ -380,34 +380,137 @@ Every clock gate is an `sg13g2_slgcp_1` inside `clock_gate`. The cell latches
 its enable while the clock is low, so in functional mode the gated clock rises
 only at an edge before which the enable was high. The test enable is
 `scan_en`, which opens every gate during shift and is low in functional mode.
-An enable is high only in a cycle in which the registers behind the gate must
-load. While the reset of a gate's own domain is asserted its enable is low,
-so no gated register loads during reset.
+An enable is high in every cycle in which a register behind the gate must
+load. Where the table below says so, it is also high in some cycles in which
+the registers reload their own value or take data that no valid bit lets
+anything read. While the reset of a gate's own domain is asserted its enable
+is low, so no gated register loads during reset.
 
-======================================  ======  ======================================  ==============================
-Gate                                    Domain  Enable                                  Registers behind it
-======================================  ======  ======================================  ==============================
-``u_ahb.u_seed_gate``                   `hclk`  completed write of `SEED`               `SEED`
-``u_ahb.u_noise_gate``                  `hclk`  completed write of `NOISE`              `NOISE`
-``u_ahb.u_budget_gate``                 `hclk`  completed write of `BUDGET`             `BUDGET`
-``u_ahb.u_readout_gate``                `hclk`  acknowledge of a waiting readout        readout data
-``u_bridge.u_holding_gate``             core    readout request taken                   holding register
-``u_loader.u_header_gate``              core    header beat taken                       header fields
-``u_loader.u_process_gate``             core    any beat taken                          beat being checked and written
-``u_search.u_literal_gate0/1``          core    literal read issued in that bank        literal capture
-``u_search.u_state_gate0/1``            core    clause-state read issued in that bank   clause-state capture
-``u_search.u_pick.u_offset_gate``       core    offset read issued                      offset capture
-lane ``g_list[0].u_gate0/1``            core    occurrence read in flight in that bank  occurrence capture
-lane ``u_a_gate``                       core    step issued                             A-stage registers
-lane ``u_m_gate``                       core    step valid at A                         M-stage registers
-break unit ``u_a_gate``, ``u_b_gate``   core    break read issued on that port          break capture
-``u_search.u_list.u_capture_gate``      core    list read issued                        list capture
-``u_search.u_assign.g_word[w].u_gate``  core    flip or initial write of word ``w``     current assignment word ``w``
-``u_search.u_assign.u_best_gate``       core    best copy                               best assignment
-======================================  ======  ======================================  ==============================
+Every register group that holds its value in some cycles stands behind a
+gate whose enable is its load condition, unless the list of free registers
+below gives the reason why not. The rules are these.
 
-Each lane and each break unit has its own gates, so the design holds 42
-gates. Core stands for `clk_core`.
+* Pipeline data registers load under their stage's valid or issue bit. Such a
+  register may keep an old value where it used to take one that nobody read,
+  and every read of it is qualified by that valid bit.
+* Registers of one unit with one enable share one gate. Small control
+  registers of one unit whose loads all fall inside a wider enable join the
+  gate of that enable and keep a hold multiplexer inside it.
+* An enable is built from registers through a few gates. It never contains an
+  SRAM output, an adder, a wide comparator or a long multiplexer chain. Where
+  the exact load condition is deep, a registered stage valid that covers it
+  stands in. The reason is timing at the gate, which the next paragraph gives.
+* An enable term that comes from a port or from a register without reset is
+  ANDed with the unit's synchronized reset, so that the enable is low in
+  reset.
+* Synchronizer and reset-synchronizer stages are never gated.
+
+The gate's clock pin sees the clock earlier than its registers by the delay
+of the gated branch, which is 0.2 to 0.5 ns in the clock-tree plan, and the
+latch needs its enable before the rising edge. An enable path therefore has
+that much less time than a path between registers, and at the slow corner
+with 0.3 ns of uncertainty and 5% derate, an enable from a deep cone is the
+first path to fail.
+
+A gate pays for itself from three registers. At the typical corner a
+register's clock pin takes about 22 fJ of internal energy and 4 fJ of pin
+capacitance at each clock cycle, 26 fJ in all, whether or not its output
+changes. The gate takes about 22 fJ a cycle at its clock pin and 14 fJ more in
+each cycle in which it is open. With its enable high in a fraction *d* of
+the cycles, a gate over *n* registers saves 26 *n* (1 - *d*) - 22 - 14 *d*
+fJ a cycle. Two registers save at most 30 fJ, about the cost of the gate's
+branch wire, so groups of one or two bits stay on the free clock unless an
+existing enable already covers them. From three registers the saving is
+positive up to *d* = 0.5, and every larger group here is enabled in far
+fewer cycles than that.
+
+======================================  ======  ==========================================  ======================================
+Gate                                    Domain  Enable                                      Registers behind it
+======================================  ======  ==========================================  ======================================
+``u_ahb.u_seed_gate``                   `hclk`  completed write of `SEED`                   `SEED`
+``u_ahb.u_noise_gate``                  `hclk`  completed write of `NOISE`                  `NOISE`
+``u_ahb.u_budget_gate``                 `hclk`  completed write of `BUDGET`                 `BUDGET`
+``u_ahb.u_readout_gate``                `hclk`  acknowledge of a waiting readout            readout data
+``u_ahb.u_request_gate``                `hclk`  readout request issued                      readout select
+``u_ahb.u_state_gate``                  `hclk`  a transfer, a phase other than the first,   bus phase, control registers, command
+                                                the core's reset or a completion            toggles, interrupt enable and pending
+                                                (wider)
+``u_bridge.u_select_gate``              core    readout request taken                       readout select
+``u_bridge.u_holding_gate``             core    readout request taken                       holding register
+``u_bridge.u_handshake_gate``           core    a command, readout or completion in         start, readout and completion
+                                                progress, or the bus reset (wider)          handshake registers
+``u_loader.u_stream_gate``              core    a beat taken, a beat being checked, the     section, beat valid, second half,
+                                                second half of one, or an abort             loaded flag
+``u_loader.u_header_gate``              core    header beat taken                           header fields
+``u_loader.u_index_gate``               core    a beat taken outside a discarded section    beat index
+``u_loader.u_process_gate``             core    any beat taken                              beat being checked and written
+``u_loader.u_error_gate``               core    a beat checked while no error is flagged    error flags
+``u_search.u_ctrl.u_config_gate``       core    START taken while idle                      core's copy of budget and noise
+``u_search.u_ctrl.u_flips_gate``        core    START taken or a flip decision              flip count, run status
+``u_search.u_ctrl.u_ahead_gate``        core    flip count loaded in the cycle before       flip count ahead
+``u_search.u_ctrl.u_state_gate``        core    a change of engine state                    engine state
+``u_search.u_ctrl.u_pick_gate``         core    pick started or in progress                 pick latency counter
+``u_search.u_ctrl.u_write_gate``        core    decision, or first write awaited            write latency counter
+``u_search.u_ctrl.u_maximum_gate``      core    decision, first write or new seed (wider)   latency maxima
+``u_search.u_prng.u_value_gate``        core    seed load or draw                           random state
+``u_search.u_init.u_sequence_gate``     core    START taken or initialization running       counters, phase and read pipeline of
+                                                (wider)                                     the init unit
+``u_search.u_init.u_chosen_gate``       core    literal word of the evaluated clause        chosen literal fields
+                                                ready
+``u_search.u_init.u_partial_gate``      core    chosen literal valid                        partial count and XOR
+``u_search.u_init.u_result_gate``       core    last literal of a clause valid              clause result
+``u_search.u_pick.u_stage_gate``        core    pick started or a pick stage valid          stage valid chain
+``u_search.u_pick.u_product_gate``      core    pick started                                index product
+``u_search.u_pick.u_literal_gate``      core    stage 5 valid                               clause literals and routes
+``u_search.u_pick.u_pair_gate``         core    stage 6 valid                               noise choice, routes 2 and 3
+``u_search.u_pick.u_score_gate``        core    stage 7 valid                               scores, lower pair, first offset
+``u_search.u_pick.u_decision_gate``     core    stage 8 valid                               decision, break value, second offset
+``u_search.u_pick.u_early_gate``        core    stage 9 valid                               first list entries of the walk
+``u_search.u_pick.u_offset_gate``       core    offset read issued                          offset capture
+``u_search.u_literal_gate0/1``          core    literal read issued in that bank            literal capture
+``u_search.u_state_gate0/1``            core    clause-state read issued in that bank       clause-state capture
+``u_search.u_own_break_gate``           core    decision or a lane's M stage valid          own break sum
+lane ``g_list[0].u_walk_gate``          core    walk started or running                     list entry and word pointers
+lane ``g_list[0].u_gate0/1``            core    occurrence read in flight in that bank      occurrence capture
+lane ``u_a_gate``                       core    step issued                                 A-stage registers
+lane ``u_m_gate``                       core    step valid at A                             M-stage registers
+break unit ``u_intake_gate``            core    a request possible (a lane's M stage or     queue head, queue count, access
+                                                init result valid) or one queued (wider)    entry
+break unit ``u_queue_gate``             core    one or more queued                          queue entries 1 to 3
+break unit ``u_write_gate``             core    access valid                                write entry
+break unit ``u_last_gate``              core    write valid                                 last written address and value
+break unit ``u_older_gate``             core    last valid                                  older address and value
+break unit ``u_a_gate``, ``u_b_gate``   core    break read issued on that port              break capture
+``u_search.u_list.u_list_gate``         core    list cleared, a change possible (a lane's   count, pending move, tail cache and
+                                                M stage or init insert valid) or a merge    refill words
+                                                live (wider)
+``u_search.u_list.u_capture_gate``      core    list read issued                            list capture
+``u_search.u_assign.g_word[w].u_gate``  core    flip or initial write of word ``w``         current assignment word ``w``
+``u_search.u_assign.u_best_gate``       core    best copy                                   best assignment and best count
+``u_search.u_assign.u_read_gate``       core    an assignment changed or a new readout      readout word and its selection
+                                                selection
+======================================  ======  ==========================================  ======================================
+
+Each lane and each break unit has its own gates, so the design holds 83
+gates, 77 on `clk_core` and six on `hclk`. Core stands for `clk_core`.
+"Wider" marks an enable that covers more cycles than the loads of its
+registers.
+
+Registers on free clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 2,979 registers, 101 stay on the free clocks, for these reasons.
+
+================================================  ====  ==========================================================
+Registers                                         Bits  Reason
+================================================  ====  ==========================================================
+synchronizer stages (`sync_2ff`, `sync_pulse`)    24    never gated
+reset synchronizer stages (`reset_sync`)          4     never gated
+bus transfer capture (``u_ahb.transfer_*``)       18    must load while ``hresetn`` is asserted (Clocks, resets
+                                                        and crossings), and loads in most bus cycles
+valid, issue and in-flight bits                   36    load on every edge, and most are enables of gates
+other one- and two-bit control registers          19    too small for a gate to pay
+================================================  ====  ==========================================================
 
 Test
 ----

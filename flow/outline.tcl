@@ -40,10 +40,10 @@ set width [expr {$core_right - $core_left}]
 set height [expr {$core_top - $core_bottom}]
 lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
 
+# The die is locked, so a later netlist keeps the outline as long as it
+# starts within half a point of the utilization. The core that it would derive
+# on its own is reported beside it.
 set failures {}
-if {abs($width - $derived_width) > $site_width / 2 || abs($height - $derived_height) > $row_height / 2} {
-    lappend failures [format "the netlist now gives a core of %.2f x %.2f um" $derived_width $derived_height]
-}
 set start [expr {$start_area / ($width * $height)}]
 if {abs($start - $utilization) > 0.005} {
     lappend failures [format "starting utilization %.2f%% against %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
@@ -62,6 +62,7 @@ close $out
 
 utl::info FLW 910 [format "outline: %d cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, starting utilization %.2f%%" \
     $cells $cell_area $macro_area $width $height [expr {100 * $start}]]
+utl::info FLW 912 [format "outline: the netlist alone would give a core of %.2f x %.2f um" $derived_width $derived_height]
 if {[llength $failures]} {
     utl::error FLW 911 "outline moved: [join $failures {; }]"
 }

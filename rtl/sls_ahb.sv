@@ -85,6 +85,10 @@ module sls_ahb #(
   logic        noise_clock;
   logic        budget_clock;
   logic        readout_clock;
+  logic        state_enable;
+  logic        state_clock;
+  logic        request;
+  logic        request_clock;
 
   // core reset seen by the bus, as a synchronous clear
   sync_2ff #(
@@ -177,11 +181,24 @@ module sls_ahb #(
   assign core_read = ~transfer_write & is_core;
   assign write_okay = active & ~bad & transfer_write;
 
+  // The slave state moves only for a transfer in its data phase, outside
+  // PHASE_FIRST, on the core reset or on a completion. The enable is
+  // qualified by reset_n so that no term can open the gate before the first
+  // edge has applied the reset.
+  assign state_enable = reset_n & (transfer_valid | (phase != PHASE_FIRST) | core_reset | completion_pulse);
+
+  clock_gate u_state_gate (
+    .clock       (clock),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
   // A CTRL write takes one wait state, so that refusing START while busy is
   // decided on registered hwdata and no path runs from ahb_wdata to ahb_resp.
   assign control_write = write_okay & is_control;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge state_clock) begin
     if (control_write) begin
       control_data <= ahb_wdata[1:0];
     end
@@ -191,7 +208,7 @@ module sls_ahb #(
   assign start_accepted = (phase == PHASE_CONTROL) & ~in_reset & control_data[0] & ~busy;
   assign stop_accepted = (phase == PHASE_CONTROL) & ~in_reset & control_data[1] & ~control_data[0];
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       phase <= PHASE_FIRST;
     end else begin
@@ -278,14 +295,29 @@ module sls_ahb #(
   assign ahb_rdata = (phase == PHASE_DATA) ? readout_data : register_data;
 
   // readout handshake
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign request = active & ~bad & core_read & ~core_reset;
+
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       request_toggle <= 1'b0;
-      readout_select <= 6'd0;
     end else if (core_reset) begin
       request_toggle <= 1'b0;
-    end else if (active & ~bad & core_read) begin
+    end else if (request) begin
       request_toggle <= ~request_toggle;
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clock       (clock),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      readout_select <= 6'd0;
+    end else begin
       readout_select <= select_code;
     end
   end
@@ -308,7 +340,7 @@ module sls_ahb #(
   end
 
   // commands
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       start_toggle <= 1'b0;
       stop_toggle <= 1'b0;
@@ -338,7 +370,7 @@ module sls_ahb #(
   end
 
   // interrupt
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       irq_enable <= 1'b0;
       irq_pending <= 1'b0;

@@ -69,31 +69,50 @@ module sls_assign (
       for (int w = 0; w < 16; w++) begin
         best[w] <= 32'd0;
       end
+      best_count <= 12'd0;
     end else begin
       for (int w = 0; w < 16; w++) begin
         best[w] <= current[w];
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      best_count <= 12'd0;
-    end else if (best_copy) begin
       best_count <= unsat_count;
     end
   end
 
   assign lookup_data = current[lookup_word];
 
-  // readout
+  // The readout word reloads only after its selection or either assignment has changed, so it
+  // always holds the value that a reload in every cycle would give.
+  logic       changed;
+  logic [4:0] selection;
+  logic [4:0] read_selection;
+  logic       read_enable;
+  logic       read_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data <= 32'd0;
-    end else if (read_best) begin
-      read_data <= best[read_word];
+      changed <= 1'b0;
     end else begin
-      read_data <= current[read_word];
+      changed <= word_write || flip || best_copy;
+    end
+  end
+
+  assign selection = {read_best, read_word};
+  assign read_enable = changed || (rst_n && selection != read_selection);
+
+  clock_gate u_read_gate (
+    .clock       (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_selection <= 5'd0;
+      read_data <= 32'd0;
+    end else begin
+      read_selection <= selection;
+      read_data <= read_best ? best[read_word] : current[read_word];
     end
   end
 

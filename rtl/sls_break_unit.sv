@@ -9,6 +9,7 @@ module sls_break_unit (
   input  logic        second_valid,
   input  logic [7:0]  second_address,
   input  logic        second_up,
+  input  logic        request_possible,
 
   input  logic        set_request,
   input  logic [7:0]  set_address,
@@ -73,16 +74,45 @@ module sls_break_unit (
   assign issue_valid = combined_count != 3'd0;
   assign issue_entry = combined[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Requests arrive from the modify stages, so the queue head and the issue stage load under the
+  // registered modify valids instead of the request valids, which decode captured clause state.
+  logic queued;
+  logic intake;
+  logic intake_clock;
+  logic queue_clock;
+
+  assign queued = queue_count != 3'd0;
+  assign intake = queued || request_possible;
+
+  clock_gate u_intake_gate (
+    .clock       (clk),
+    .enable      (intake),
+    .test_enable (scan_en),
+    .gated_clock (intake_clock)
+  );
+
+  clock_gate u_queue_gate (
+    .clock       (clk),
+    .enable      (queued),
+    .test_enable (scan_en),
+    .gated_clock (queue_clock)
+  );
+
+  always_ff @(posedge intake_clock or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
-    end else if (issue_valid) begin
-      queue_count <= combined_count - 3'd1;
+    end else begin
+      queue_count <= issue_valid ? combined_count - 3'd1 : 3'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+  // entries above the head are read only after a cycle that already had one queued
+  always_ff @(posedge intake_clock) begin
+    queue[0] <= combined[1];
+  end
+
+  always_ff @(posedge queue_clock) begin
+    for (int i = 1; i < 4; i++) begin
       queue[i] <= combined[i + 1];
     end
   end
@@ -105,8 +135,20 @@ module sls_break_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clock;
+
+  clock_gate u_write_gate (
+    .clock       (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge intake_clock) begin
     access_entry <= issue_entry;
+  end
+
+  always_ff @(posedge write_clock) begin
     write_entry <= access_entry;
   end
 
@@ -142,9 +184,30 @@ module sls_break_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each forwarding compare checks its valid first, so both copies load only behind that valid
+  logic last_clock;
+  logic older_clock;
+
+  clock_gate u_last_gate (
+    .clock       (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clock (last_clock)
+  );
+
+  clock_gate u_older_gate (
+    .clock       (clk),
+    .enable      (last_valid),
+    .test_enable (scan_en),
+    .gated_clock (older_clock)
+  );
+
+  always_ff @(posedge last_clock) begin
     last_address <= write_entry[7:0];
     last_value <= result;
+  end
+
+  always_ff @(posedge older_clock) begin
     older_address <= last_address;
     older_value <= last_value;
   end

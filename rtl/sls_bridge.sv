@@ -48,6 +48,9 @@ module sls_bridge (
   logic        capture;
   logic [31:0] readout_value;
   logic        holding_clock;
+  logic        select_clock;
+  logic        handshake_enable;
+  logic        handshake_clock;
 
   // bus reset seen by the core, as a synchronous clear
   sync_2ff #(
@@ -87,8 +90,22 @@ module sls_bridge (
     .pulse_out (request_pulse)
   );
 
+  // The handshake flags move only on a command or readout pulse, while one of
+  // them is set, on a run end or on the bus reset. The enable is qualified by
+  // reset_n so that no term can open the gate before the first edge has
+  // applied the reset.
+  assign handshake_enable = reset_n & (start_pulse | start_pending | start_issued | reset_owed | run_done
+    | bus_reset | request_pulse | select_valid | capture);
+
+  clock_gate u_handshake_gate (
+    .clock       (clock),
+    .enable      (handshake_enable),
+    .test_enable (scan_en),
+    .gated_clock (handshake_clock)
+  );
+
   // start waits until the loader has finished its writes
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge handshake_clock or negedge reset_n) begin
     if (!reset_n) begin
       start_pending <= 1'b0;
       start_issued <= 1'b0;
@@ -107,24 +124,40 @@ module sls_bridge (
   // completion after a run, and once after either reset
   assign completion_event = ~bus_reset & (run_done | (reset_owed & ~running & ~start_pending & ~start_issued));
 
+  // reset_owed resets to 1, and a reset held from power-up is applied only at a
+  // clock edge in simulation, so it stays on the free clock
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reset_owed <= 1'b1;
-      completion_toggle <= 1'b0;
     end else if (bus_reset) begin
       reset_owed <= 1'b1;
-      completion_toggle <= 1'b0;
     end else begin
       reset_owed <= reset_owed & ~completion_event;
+    end
+  end
+
+  always_ff @(posedge handshake_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      completion_toggle <= 1'b0;
+    end else if (bus_reset) begin
+      completion_toggle <= 1'b0;
+    end else begin
       completion_toggle <= completion_toggle ^ completion_event;
     end
   end
 
   // readout select, held by the bus until the acknowledge
-  always_ff @(posedge clock or negedge reset_n) begin
+  clock_gate u_select_gate (
+    .clock       (clock),
+    .enable      (request_pulse),
+    .test_enable (scan_en),
+    .gated_clock (select_clock)
+  );
+
+  always_ff @(posedge select_clock or negedge reset_n) begin
     if (!reset_n) begin
       select <= 6'd0;
-    end else if (request_pulse) begin
+    end else begin
       select <= readout_select;
     end
   end
@@ -133,7 +166,7 @@ module sls_bridge (
   assign assign_best = (select[5:4] == 2'd1);
 
   // the search registers the assignment word, so capture one cycle later
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge handshake_clock or negedge reset_n) begin
     if (!reset_n) begin
       select_valid <= 1'b0;
       capture <= 1'b0;
@@ -178,7 +211,7 @@ module sls_bridge (
     holding_data <= readout_value;
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge handshake_clock or negedge reset_n) begin
     if (!reset_n) begin
       acknowledge_toggle <= 1'b0;
     end else if (bus_reset) begin

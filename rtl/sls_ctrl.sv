@@ -79,39 +79,142 @@ module sls_ctrl (
   assign pick_start = decide && proceed;
   assign best_copy = (state == INIT && init_done) || (flip_end && unsat_count < best_count);
 
+  // start comes from the crossing, so rst_n keeps the gates it opens shut in reset
+  logic config_load;
+  logic flips_load;
+  logic state_load;
+  logic flips_loaded;
+
+  assign config_load = state == IDLE && start && rst_n;
+  assign flips_load = config_load || decide;
+  assign state_load = flips_load || (state == PICK && decision_valid) || walk_quiet;
+
   // budget test two cycles ahead and count test one cycle ahead. A decision comes at least two
   // cycles after the last change of the flip count, the budget or the state, and at least one
   // after the last change of the unsatisfied count, so the early results still hold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flips_ahead <= 32'd0;
+      flips_loaded <= 1'b0;
       room <= 1'b0;
       unsat_left <= 1'b0;
     end else begin
-      flips_ahead <= next_flips;
+      flips_loaded <= flips_load;
       room <= flips_ahead < budget;
       unsat_left <= unsat_count != 12'd0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // next_flips changes only at an edge where flips_load is high, so flips_ahead loads in the
+  // cycle after. Its reset value is the one next_flips has in IDLE after a reset.
+  logic ahead_clock;
+
+  clock_gate u_ahead_gate (
+    .clock       (clk),
+    .enable      (flips_loaded),
+    .test_enable (scan_en),
+    .gated_clock (ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
+      flips_ahead <= 32'd1;
+    end else begin
+      flips_ahead <= next_flips;
+    end
+  end
+
+  // configuration sampled at start
+  logic config_clock;
+
+  clock_gate u_config_gate (
+    .clock       (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clock (config_clock)
+  );
+
+  always_ff @(posedge config_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      budget <= 32'd0;
+      noise <= 16'd0;
+    end else begin
+      budget <= budget_input;
+      noise <= noise_input;
+    end
+  end
+
+  // flip count and run status, written at start and at each decision. The status bits are
+  // clear from start to the decision that ends the run, so a decision that proceeds writes zero.
+  logic flips_clock;
+  logic run_end;
+
+  assign run_end = decide && !proceed;
+
+  clock_gate u_flips_gate (
+    .clock       (clk),
+    .enable      (flips_load),
+    .test_enable (scan_en),
+    .gated_clock (flips_clock)
+  );
+
+  always_ff @(posedge flips_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      flips <= 32'd0;
       running <= 1'b0;
-      run_done <= 1'b0;
       solved <= 1'b0;
       spent <= 1'b0;
       stopped <= 1'b0;
-      flips <= 32'd0;
-      budget <= 32'd0;
-      noise <= 16'd0;
+    end else begin
+      flips <= decide ? flips_ahead : 32'd0;
+      running <= decide ? proceed : loaded;
+      solved <= run_end && !stop_now && unsat_count == 12'd0;
+      spent <= run_end && !stop_now && unsat_count != 12'd0;
+      stopped <= run_end && stop_now;
+    end
+  end
+
+  // engine state
+  state_t next_state;
+  logic   state_clock;
+
+  always_comb begin
+    case (state)
+      IDLE: next_state = loaded ? INIT : IDLE;
+      PICK: next_state = WALK;
+      WALK: next_state = FINISH;
+      default: next_state = proceed ? PICK : IDLE;
+    endcase
+  end
+
+  clock_gate u_state_gate (
+    .clock       (clk),
+    .enable      (state_load),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
+  always_ff @(posedge state_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  // walk progress and end of run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_done <= 1'b0;
       stop_flag <= 1'b0;
       walk_started <= 1'b0;
       set_sent <= 1'b0;
     end else begin
-      run_done <= 1'b0;
+      run_done <= (state == IDLE && start && !loaded) || run_end;
       if (running && (stop_request || abort)) begin
         stop_flag <= 1'b1;
+      end
+      if (state == IDLE && start) begin
+        stop_flag <= 1'b0;
       end
       if (walk_start) begin
         walk_started <= 1'b1;
@@ -119,51 +222,9 @@ module sls_ctrl (
       if (set_request && set_done) begin
         set_sent <= 1'b1;
       end
-      case (state)
-        IDLE: begin
-          if (start) begin
-            solved <= 1'b0;
-            spent <= 1'b0;
-            stopped <= 1'b0;
-            stop_flag <= 1'b0;
-            flips <= 32'd0;
-            budget <= budget_input;
-            noise <= noise_input;
-            if (loaded) begin
-              state <= INIT;
-              running <= 1'b1;
-            end else begin
-              run_done <= 1'b1;
-            end
-          end
-        end
-        PICK: begin
-          if (decision_valid) begin
-            state <= WALK;
-            walk_started <= 1'b0;
-            set_sent <= 1'b0;
-          end
-        end
-        WALK: begin
-          if (walk_quiet) begin
-            state <= FINISH;
-          end
-        end
-        default: begin
-        end
-      endcase
-      if (decide) begin
-        flips <= flips_ahead;
-        if (proceed) begin
-          state <= PICK;
-        end else begin
-          state <= IDLE;
-          running <= 1'b0;
-          run_done <= 1'b1;
-          stopped <= stop_now;
-          solved <= !stop_now && unsat_count == 12'd0;
-          spent <= !stop_now && unsat_count != 12'd0;
-        end
+      if (state == PICK && decision_valid) begin
+        walk_started <= 1'b0;
+        set_sent <= 1'b0;
       end
     end
   end
@@ -172,37 +233,81 @@ module sls_ctrl (
   logic [7:0] pick_cycles;
   logic [7:0] write_cycles;
   logic       write_waiting;
+  logic       write_end;
+  logic       pick_enable;
+  logic       write_enable;
+  logic       maximum_enable;
+  logic       pick_clock;
+  logic       write_clock;
+  logic       maximum_clock;
+
+  assign write_end = write_waiting && state_written;
+  assign pick_enable = pick_start || state == PICK;
+  assign write_enable = (decision_valid || (write_waiting && !state_written)) && rst_n;
+  assign maximum_enable = (decision_valid || write_end || prng_load) && rst_n;
+
+  clock_gate u_pick_gate (
+    .clock       (clk),
+    .enable      (pick_enable),
+    .test_enable (scan_en),
+    .gated_clock (pick_clock)
+  );
+
+  clock_gate u_write_gate (
+    .clock       (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  clock_gate u_maximum_gate (
+    .clock       (clk),
+    .enable      (maximum_enable),
+    .test_enable (scan_en),
+    .gated_clock (maximum_clock)
+  );
+
+  // counts saturate at 255
+  always_ff @(posedge pick_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_cycles <= 8'd0;
+    end else begin
+      pick_cycles <= pick_start ? 8'd1 : pick_cycles + {7'd0, pick_cycles != 8'hff};
+    end
+  end
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_cycles <= 8'd0;
+    end else begin
+      write_cycles <= decision_valid ? 8'd1 : write_cycles + {7'd0, write_cycles != 8'hff};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_cycles <= 8'd0;
-      write_cycles <= 8'd0;
       write_waiting <= 1'b0;
+    end else if (decision_valid) begin
+      write_waiting <= 1'b1;
+    end else if (write_end) begin
+      write_waiting <= 1'b0;
+    end
+  end
+
+  // the maxima keep their hold select, so that no comparator reaches the gate enable
+  always_ff @(posedge maximum_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_cycles_max <= 8'd0;
+      write_cycles_max <= 8'd0;
+    end else if (prng_load) begin
       pick_cycles_max <= 8'd0;
       write_cycles_max <= 8'd0;
     end else begin
-      if (pick_start) begin
-        pick_cycles <= 8'd1;
-      end else if (state == PICK && pick_cycles != 8'hff) begin
-        pick_cycles <= pick_cycles + 8'd1;
-      end
-      if (decision_valid) begin
-        write_cycles <= 8'd1;
-        write_waiting <= 1'b1;
-      end else if (write_waiting && state_written) begin
-        write_waiting <= 1'b0;
-      end else if (write_waiting && write_cycles != 8'hff) begin
-        write_cycles <= write_cycles + 8'd1;
-      end
       if (decision_valid && pick_cycles > pick_cycles_max) begin
         pick_cycles_max <= pick_cycles;
       end
-      if (write_waiting && state_written && write_cycles > write_cycles_max) begin
+      if (write_end && write_cycles > write_cycles_max) begin
         write_cycles_max <= write_cycles;
-      end
-      if (prng_load) begin
-        pick_cycles_max <= 8'd0;
-        write_cycles_max <= 8'd0;
       end
     end
   end

@@ -109,7 +109,22 @@ module sls_init (
   assign select = evaluating && ready[evaluate_clause[0]];
   assign last_literal = {1'b0, literal} == length - 3'd1 || literal == 2'd3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequence registers only move between START and the end of the
+  // initialization, so their clock stops while the unit is idle. An edge in
+  // IDLE therefore always carries START.
+  logic sequence_enable;
+  logic sequence_clock;
+
+  assign sequence_enable = phase != IDLE || (start && rst_n);
+
+  clock_gate u_sequence_gate (
+    .clock       (clk),
+    .enable      (sequence_enable),
+    .test_enable (scan_en),
+    .gated_clock (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       draw_count <= 5'd0;
@@ -148,11 +163,9 @@ module sls_init (
       end
       case (phase)
         IDLE: begin
-          if (start) begin
-            phase <= FILL;
-            draw_count <= 5'd0;
-            clear_count <= 9'd0;
-          end
+          phase <= FILL;
+          draw_count <= 5'd0;
+          clear_count <= 9'd0;
         end
         FILL: begin
           if (filling_done) begin
@@ -185,7 +198,7 @@ module sls_init (
   assign select_variable = word[10 * literal + 1 +: 9];
   assign lookup_word = select_variable[8:5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       chosen_valid <= 1'b0;
     end else begin
@@ -193,15 +206,27 @@ module sls_init (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select) begin
-      chosen_first <= literal == 2'd0;
-      chosen_last <= last_literal;
-      chosen_variable <= select_variable;
-      chosen_word <= lookup_data;
-      chosen_sign <= word[10 * literal];
-      chosen_clause <= evaluate_clause[10:0];
-    end
+  // A ready bit is only set for a clause below num_clauses, so this enable
+  // equals select without its clause comparator.
+  logic chosen_enable;
+  logic chosen_clock;
+
+  assign chosen_enable = phase == EVALUATE && ready[evaluate_clause[0]];
+
+  clock_gate u_chosen_gate (
+    .clock       (clk),
+    .enable      (chosen_enable),
+    .test_enable (scan_en),
+    .gated_clock (chosen_clock)
+  );
+
+  always_ff @(posedge chosen_clock) begin
+    chosen_first <= literal == 2'd0;
+    chosen_last <= last_literal;
+    chosen_variable <= select_variable;
+    chosen_word <= lookup_data;
+    chosen_sign <= word[10 * literal];
+    chosen_clause <= evaluate_clause[10:0];
   end
 
   // true count and XOR of the true variables
@@ -219,16 +244,23 @@ module sls_init (
   assign count_sum = count_base + {2'b00, literal_true};
   assign xor_sum = literal_true ? xor_base ^ chosen_variable : xor_base;
 
-  always_ff @(posedge clk) begin
-    if (chosen_valid) begin
-      count_partial <= count_sum;
-      xor_partial <= xor_sum;
-    end
+  logic partial_clock;
+
+  clock_gate u_partial_gate (
+    .clock       (clk),
+    .enable      (chosen_valid),
+    .test_enable (scan_en),
+    .gated_clock (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    count_partial <= count_sum;
+    xor_partial <= xor_sum;
   end
 
   // clause state, list append and break count
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
@@ -236,12 +268,19 @@ module sls_init (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chosen_valid && chosen_last) begin
-      result_clause <= chosen_clause;
-      result_count <= count_sum;
-      result_xor <= xor_sum;
-    end
+  logic result_clock;
+
+  clock_gate u_result_gate (
+    .clock       (clk),
+    .enable      (chosen_valid && chosen_last),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_clause <= chosen_clause;
+    result_count <= count_sum;
+    result_xor <= xor_sum;
   end
 
   assign state_write = result_valid;

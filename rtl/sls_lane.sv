@@ -126,15 +126,23 @@ module sls_lane #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (start) begin
-        entry <= start_entry[i];
-      end else if (list_issue[i]) begin
-        entry <= entry + 13'd1;
-      end
-      if (start || fetch_grant[i]) begin
-        next_word <= pointer + {10'd0, fetch_grant[i]};
-      end
+    // issues and grants happen only while the list runs, and a running cycle without them reloads
+    // both registers with their own value
+    logic walking;
+    logic walk_clock;
+
+    assign walking = start || running;
+
+    clock_gate u_walk_gate (
+      .clock       (clk),
+      .enable      (walking),
+      .test_enable (scan_en),
+      .gated_clock (walk_clock)
+    );
+
+    always_ff @(posedge walk_clock) begin
+      entry <= start ? start_entry[i] : entry + {12'd0, list_issue[i]};
+      next_word <= pointer + {10'd0, fetch_grant[i]};
     end
 
     clock_gate u_gate0 (

@@ -58,8 +58,14 @@ module sls_loader (
   logic        process_long;
   logic        second_half;
   logic        image_error;
+  logic        stream_enable;
+  logic        stream_clock;
+  logic        index_enable;
+  logic        index_clock;
   logic        process_clock;
   logic        header_clock;
+  logic        error_enable;
+  logic        error_clock;
 
   logic [2:0]  length;
   logic [8:0]  variable [4];
@@ -78,9 +84,10 @@ module sls_loader (
   assign occurrence_last = 12'((({1'b0, num_entries} + 15'd3) >> 2) - 15'd1);
   assign offset_last = 9'((({1'b0, num_vars} + 11'd1) >> 1) - 11'd1);
 
+  // index_next is loaded only under index_enable, so it needs no hold value
   always_comb begin
     section_next = section;
-    index_next = index;
+    index_next = index + 11'd1;
     ends_short = 1'b0;
     ends_long = 1'b0;
     if (take) begin
@@ -92,7 +99,6 @@ module sls_loader (
         end
         SECTION_LITERALS: begin
           ends_short = ld_last;
-          index_next = index + 11'd1;
           if ({1'b0, index} == literal_last) begin
             section_next = SECTION_OCCURRENCES;
             index_next = 11'd0;
@@ -100,14 +106,12 @@ module sls_loader (
         end
         SECTION_OCCURRENCES: begin
           ends_short = ld_last;
-          index_next = index + 11'd1;
           if ({1'b0, index} == occurrence_last) begin
             section_next = SECTION_OFFSETS;
             index_next = 11'd0;
           end
         end
         SECTION_OFFSETS: begin
-          index_next = index + 11'd1;
           if ({1'b0, index[7:0]} == offset_last) begin
             ends_long = ~ld_last;
             section_next = SECTION_DISCARD;
@@ -134,13 +138,27 @@ module sls_loader (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      section <= SECTION_HEADER;
-      index <= 11'd0;
       ld_ready <= 1'b0;
     end else begin
-      section <= section_next;
-      index <= index_next;
       ld_ready <= ready_next;
+    end
+  end
+
+  // section, beat valids and loaded flag, which move only on a beat, its check or an abort
+  assign stream_enable = take | process_valid | second_half | (abort & reset_n);
+
+  clock_gate u_stream_gate (
+    .clock       (clock),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clock (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      section <= SECTION_HEADER;
+    end else begin
+      section <= section_next;
     end
   end
 
@@ -161,6 +179,24 @@ module sls_loader (
       num_vars <= ld_data[9:0];
       num_clauses <= ld_data[27:16];
       num_entries <= ld_data[45:32];
+    end
+  end
+
+  // beat index, counted on every beat outside the discard section
+  assign index_enable = take & (section != SECTION_DISCARD);
+
+  clock_gate u_index_gate (
+    .clock       (clock),
+    .enable      (index_enable),
+    .test_enable (scan_en),
+    .gated_clock (index_clock)
+  );
+
+  always_ff @(posedge index_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      index <= 11'd0;
+    end else begin
+      index <= index_next;
     end
   end
 
@@ -190,12 +226,12 @@ module sls_loader (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge stream_clock or negedge reset_n) begin
     if (!reset_n) begin
       process_valid <= 1'b0;
       second_half <= 1'b0;
     end else begin
-      process_valid <= take & (section != SECTION_DISCARD);
+      process_valid <= index_enable;
       second_half <= process_valid & (process_kind == SECTION_OFFSETS);
     end
   end
@@ -270,19 +306,34 @@ module sls_loader (
   assign final_beat = (process_kind == SECTION_OFFSETS) & process_last & ~process_short & ~process_long;
 
   // error record and loaded flag, in stream order
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign error_enable = process_valid & ((process_kind == SECTION_HEADER) | ~image_error);
+
+  clock_gate u_error_gate (
+    .clock       (clock),
+    .enable      (error_enable),
+    .test_enable (scan_en),
+    .gated_clock (error_clock)
+  );
+
+  always_ff @(posedge error_clock or negedge reset_n) begin
     if (!reset_n) begin
       load_errors <= 6'd0;
       image_error <= 1'b0;
+    end else if (process_kind == SECTION_HEADER) begin
+      load_errors <= beat_errors;
+      image_error <= (beat_errors != 6'd0);
+    end else begin
+      load_errors <= load_errors | beat_errors;
+      image_error <= (beat_errors != 6'd0);
+    end
+  end
+
+  always_ff @(posedge stream_clock or negedge reset_n) begin
+    if (!reset_n) begin
       loaded <= 1'b0;
     end else if (process_valid) begin
       if (process_kind == SECTION_HEADER) begin
-        load_errors <= beat_errors;
-        image_error <= (beat_errors != 6'd0);
         loaded <= 1'b0;
-      end else if (!image_error) begin
-        load_errors <= load_errors | beat_errors;
-        image_error <= (beat_errors != 6'd0);
       end
     end else if (second_half) begin
       loaded <= final_beat & ~image_error;

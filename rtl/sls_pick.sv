@@ -39,10 +39,26 @@ module sls_pick (
   output logic            false_empty
 );
 
+  // start comes from another unit, so rst_n keeps the gates it opens shut in reset
+  logic start_enable;
+
+  assign start_enable = start && rst_n;
+
   // stage chain, stage k is P0 to P8, then F0 and F1
   logic [10:1] stage;
+  logic        stage_enable;
+  logic        stage_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign stage_enable = start_enable || stage != '0;
+
+  clock_gate u_stage_gate (
+    .clock       (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clock (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
     end else begin
@@ -58,12 +74,18 @@ module sls_pick (
   logic [27:0] product;
   logic [11:0] index;
   logic        index_half;
+  logic        product_clock;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      product_low <= draw_value[15:0] * count[5:0];
-      product_high <= draw_value[15:0] * count[11:6];
-    end
+  clock_gate u_product_gate (
+    .clock       (clk),
+    .enable      (start_enable),
+    .test_enable (scan_en),
+    .gated_clock (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    product_low <= draw_value[15:0] * count[5:0];
+    product_high <= draw_value[15:0] * count[11:6];
   end
 
   // P1 list read
@@ -113,14 +135,20 @@ module sls_pick (
   logic [3:0][8:0] literal_variable;
   logic [3:0]      literal_sign;
   logic [3:0]      literal_valid;
+  logic            literal_clock;
 
-  always_ff @(posedge clk) begin
-    if (stage[5]) begin
-      held_length <= length;
-      literal_variable <= word_variable;
-      literal_sign <= word_sign;
-      literal_valid <= word_valid;
-    end
+  clock_gate u_literal_gate (
+    .clock       (clk),
+    .enable      (stage[5]),
+    .test_enable (scan_en),
+    .gated_clock (literal_clock)
+  );
+
+  always_ff @(posedge literal_clock) begin
+    held_length <= length;
+    literal_variable <= word_variable;
+    literal_sign <= word_sign;
+    literal_valid <= word_valid;
   end
 
   // P5 and P6 break reads, two literals per cycle on both ports of each bank
@@ -150,27 +178,29 @@ module sls_pick (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[5]) begin
-      route01 <= {second_on_b, second_variable[0], first_variable[0]};
-    end
-    if (pair) begin
-      route23 <= {second_on_b, second_variable[0], first_variable[0]};
-    end
+  always_ff @(posedge literal_clock) begin
+    route01 <= {second_on_b, second_variable[0], first_variable[0]};
   end
 
   // P6 noise test and noise position from draw B, two cycles ahead of the choice
   logic        noisy;
   logic [18:0] noise_product;
   logic [1:0]  noise_position;
+  logic        pair_clock;
 
   assign noise_product = draw_value[31:16] * held_length;
 
-  always_ff @(posedge clk) begin
-    if (stage[6]) begin
-      noisy <= draw_value[15:0] < noise;
-      noise_position <= noise_product[17:16];
-    end
+  clock_gate u_pair_gate (
+    .clock       (clk),
+    .enable      (pair),
+    .test_enable (scan_en),
+    .gated_clock (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    route23 <= {second_on_b, second_variable[0], first_variable[0]};
+    noisy <= draw_value[15:0] < noise;
+    noise_position <= noise_product[17:16];
   end
 
   // P7 scores of literals 0 and 1 and the lower of the two
@@ -182,17 +212,23 @@ module sls_pick (
   logic [15:0] read1;
   logic        pick1;
   logic [15:0] low01;
+  logic        score_clock;
 
   assign read0 = break_data_a[route01[0]];
   assign read1 = route01[2] ? break_data_b[route01[1]] : break_data_a[route01[1]];
 
-  always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      score0 <= read0;
-      score1 <= read1;
-      pick1 <= literal_valid[1] && read1 < read0;
-      low01 <= literal_valid[1] && read1 < read0 ? read1 : read0;
-    end
+  clock_gate u_score_gate (
+    .clock       (clk),
+    .enable      (stage[7]),
+    .test_enable (scan_en),
+    .gated_clock (score_clock)
+  );
+
+  always_ff @(posedge score_clock) begin
+    score0 <= read0;
+    score1 <= read1;
+    pick1 <= literal_valid[1] && read1 < read0;
+    low01 <= literal_valid[1] && read1 < read0 ? read1 : read0;
   end
 
   // P8 scores of literals 2 and 3, all three compares side by side, ties to the lower position
@@ -217,14 +253,20 @@ module sls_pick (
 
   logic [1:0] decision;
   logic       sign;
+  logic       decision_clock;
 
-  always_ff @(posedge clk) begin
-    if (stage[8]) begin
-      decision <= chosen;
-      variable <= literal_variable[chosen];
-      sign <= literal_sign[chosen];
-      break_value <= scores[chosen];
-    end
+  clock_gate u_decision_gate (
+    .clock       (clk),
+    .enable      (stage[8]),
+    .test_enable (scan_en),
+    .gated_clock (decision_clock)
+  );
+
+  always_ff @(posedge decision_clock) begin
+    decision <= chosen;
+    variable <= literal_variable[chosen];
+    sign <= literal_sign[chosen];
+    break_value <= scores[chosen];
   end
 
   assign decision_valid = stage[9];
@@ -268,13 +310,12 @@ module sls_pick (
     offset_capture <= offset_read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      offset0 <= offset_capture;
-    end
-    if (stage[8]) begin
-      offset1 <= offset_capture;
-    end
+  always_ff @(posedge score_clock) begin
+    offset0 <= offset_capture;
+  end
+
+  always_ff @(posedge decision_clock) begin
+    offset1 <= offset_capture;
   end
 
   // F0 lists of the chosen literal when it is one of the first three, split by sign
@@ -284,6 +325,7 @@ module sls_pick (
   logic [12:0] early_false_entry;
   logic        early_false_empty;
   logic        late;
+  logic        early_clock;
 
   always_comb begin
     case (decision)
@@ -293,14 +335,19 @@ module sls_pick (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[9]) begin
-      late <= decision == 2'd3;
-      early_true_entry <= sign ? early_offset[28:16] : early_offset[12:0];
-      early_true_empty <= sign ? early_offset[29] : early_offset[13];
-      early_false_entry <= sign ? early_offset[12:0] : early_offset[28:16];
-      early_false_empty <= sign ? early_offset[13] : early_offset[29];
-    end
+  clock_gate u_early_gate (
+    .clock       (clk),
+    .enable      (stage[9]),
+    .test_enable (scan_en),
+    .gated_clock (early_clock)
+  );
+
+  always_ff @(posedge early_clock) begin
+    late <= decision == 2'd3;
+    early_true_entry <= sign ? early_offset[28:16] : early_offset[12:0];
+    early_true_empty <= sign ? early_offset[29] : early_offset[13];
+    early_false_entry <= sign ? early_offset[12:0] : early_offset[28:16];
+    early_false_empty <= sign ? early_offset[13] : early_offset[29];
   end
 
   // F1 lists of the literal turning true and the one turning false, literal 3 straight from the capture

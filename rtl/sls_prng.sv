@@ -20,14 +20,25 @@ module sls_prng (
 
   assign first_state = seed == 32'd0 ? 32'd1 : seed;
 
+  // load and draw come from other units, so rst_n keeps the gate shut in reset
+  logic value_enable;
+  logic value_clock;
+
+  assign value_enable = (load || draw) && rst_n;
+
+  clock_gate u_value_gate (
+    .clock       (clk),
+    .enable      (value_enable),
+    .test_enable (scan_en),
+    .gated_clock (value_clock)
+  );
+
   // value is the result of the next draw, so a draw needs no logic after the register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge value_clock or negedge rst_n) begin
     if (!rst_n) begin
       value <= 32'h0004_2021;
-    end else if (load) begin
-      value <= advance(first_state);
-    end else if (draw) begin
-      value <= advance(value);
+    end else begin
+      value <= load ? advance(first_state) : advance(value);
     end
   end
 

@@ -261,6 +261,7 @@ module sls_search #(
   logic        insert_valid;
   logic [10:0] insert_clause;
   logic [10:0] insert_position;
+  logic        list_possible;
   logic        move_valid;
   logic [10:0] move_clause;
   logic [10:0] move_position;
@@ -280,6 +281,7 @@ module sls_search #(
     .remove_position  (remove_position),
     .insert_valid     (insert_valid),
     .insert_clause    (insert_clause),
+    .update_possible  (list_possible),
     .insert_position  (insert_position),
     .move_valid       (move_valid),
     .move_clause      (move_clause),
@@ -326,6 +328,8 @@ module sls_search #(
   logic [1:0]       queue_high;
   logic [1:0]       unit_idle;
   logic [15:0]      own_break;
+  logic             modify_valid;
+  logic             break_possible;
 
   assign unit_set_request[0] = set_request && !variable[0];
   assign unit_set_request[1] = set_request && variable[0];
@@ -333,79 +337,81 @@ module sls_search #(
   assign units_idle = unit_idle[0] && unit_idle[1];
 
   sls_break_unit u_break0 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .first_valid    (first_valid[0]),
-    .first_address  (first_address[0]),
-    .first_up       (first_up[0]),
-    .second_valid   (second_valid[0]),
-    .second_address (second_address[0]),
-    .second_up      (second_up[0]),
-    .set_request    (unit_set_request[0]),
-    .set_address    (variable[8:1]),
-    .set_value      (own_break),
-    .set_done       (unit_set_done[0]),
-    .clear_valid    (clear_valid),
-    .clear_address  (clear_address),
-    .read_a_valid   (pick_break_read_a[0]),
-    .read_a_address (pick_break_address_a[0]),
-    .read_b_valid   (pick_break_read_b[0]),
-    .read_b_address (pick_break_address_b[0]),
-    .a_data         (break_data_a[0]),
-    .b_data         (break_data_b[0]),
-    .queue_high     (queue_high[0]),
-    .idle           (unit_idle[0]),
-    .a_enable       (brk0_a_enable),
-    .a_write        (brk0_a_write),
-    .a_address      (brk0_a_address),
-    .a_write_data   (brk0_a_write_data),
-    .a_write_mask   (brk0_a_write_mask),
-    .a_read_data    (brk0_a_read_data),
-    .b_enable       (brk0_b_enable),
-    .b_write        (brk0_b_write),
-    .b_address      (brk0_b_address),
-    .b_write_data   (brk0_b_write_data),
-    .b_write_mask   (brk0_b_write_mask),
-    .b_read_data    (brk0_b_read_data)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .first_valid      (first_valid[0]),
+    .first_address    (first_address[0]),
+    .first_up         (first_up[0]),
+    .second_valid     (second_valid[0]),
+    .second_address   (second_address[0]),
+    .second_up        (second_up[0]),
+    .request_possible (break_possible),
+    .set_request      (unit_set_request[0]),
+    .set_address      (variable[8:1]),
+    .set_value        (own_break),
+    .set_done         (unit_set_done[0]),
+    .clear_valid      (clear_valid),
+    .clear_address    (clear_address),
+    .read_a_valid     (pick_break_read_a[0]),
+    .read_a_address   (pick_break_address_a[0]),
+    .read_b_valid     (pick_break_read_b[0]),
+    .read_b_address   (pick_break_address_b[0]),
+    .a_data           (break_data_a[0]),
+    .b_data           (break_data_b[0]),
+    .queue_high       (queue_high[0]),
+    .idle             (unit_idle[0]),
+    .a_enable         (brk0_a_enable),
+    .a_write          (brk0_a_write),
+    .a_address        (brk0_a_address),
+    .a_write_data     (brk0_a_write_data),
+    .a_write_mask     (brk0_a_write_mask),
+    .a_read_data      (brk0_a_read_data),
+    .b_enable         (brk0_b_enable),
+    .b_write          (brk0_b_write),
+    .b_address        (brk0_b_address),
+    .b_write_data     (brk0_b_write_data),
+    .b_write_mask     (brk0_b_write_mask),
+    .b_read_data      (brk0_b_read_data)
   );
 
   sls_break_unit u_break1 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .first_valid    (first_valid[1]),
-    .first_address  (first_address[1]),
-    .first_up       (first_up[1]),
-    .second_valid   (second_valid[1]),
-    .second_address (second_address[1]),
-    .second_up      (second_up[1]),
-    .set_request    (unit_set_request[1]),
-    .set_address    (variable[8:1]),
-    .set_value      (own_break),
-    .set_done       (unit_set_done[1]),
-    .clear_valid    (clear_valid),
-    .clear_address  (clear_address),
-    .read_a_valid   (pick_break_read_a[1]),
-    .read_a_address (pick_break_address_a[1]),
-    .read_b_valid   (pick_break_read_b[1]),
-    .read_b_address (pick_break_address_b[1]),
-    .a_data         (break_data_a[1]),
-    .b_data         (break_data_b[1]),
-    .queue_high     (queue_high[1]),
-    .idle           (unit_idle[1]),
-    .a_enable       (brk1_a_enable),
-    .a_write        (brk1_a_write),
-    .a_address      (brk1_a_address),
-    .a_write_data   (brk1_a_write_data),
-    .a_write_mask   (brk1_a_write_mask),
-    .a_read_data    (brk1_a_read_data),
-    .b_enable       (brk1_b_enable),
-    .b_write        (brk1_b_write),
-    .b_address      (brk1_b_address),
-    .b_write_data   (brk1_b_write_data),
-    .b_write_mask   (brk1_b_write_mask),
-    .b_read_data    (brk1_b_read_data)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .first_valid      (first_valid[1]),
+    .first_address    (first_address[1]),
+    .first_up         (first_up[1]),
+    .second_valid     (second_valid[1]),
+    .second_address   (second_address[1]),
+    .second_up        (second_up[1]),
+    .request_possible (break_possible),
+    .set_request      (unit_set_request[1]),
+    .set_address      (variable[8:1]),
+    .set_value        (own_break),
+    .set_done         (unit_set_done[1]),
+    .clear_valid      (clear_valid),
+    .clear_address    (clear_address),
+    .read_a_valid     (pick_break_read_a[1]),
+    .read_a_address   (pick_break_address_a[1]),
+    .read_b_valid     (pick_break_read_b[1]),
+    .read_b_address   (pick_break_address_b[1]),
+    .a_data           (break_data_a[1]),
+    .b_data           (break_data_b[1]),
+    .queue_high       (queue_high[1]),
+    .idle             (unit_idle[1]),
+    .a_enable         (brk1_a_enable),
+    .a_write          (brk1_a_write),
+    .a_address        (brk1_a_address),
+    .a_write_data     (brk1_a_write_data),
+    .a_write_mask     (brk1_a_write_mask),
+    .a_read_data      (brk1_a_read_data),
+    .b_enable         (brk1_b_enable),
+    .b_write          (brk1_b_write),
+    .b_address        (brk1_b_address),
+    .b_write_data     (brk1_b_write_data),
+    .b_write_mask     (brk1_b_write_mask),
+    .b_read_data      (brk1_b_read_data)
   );
 
   // initialization
@@ -738,8 +744,23 @@ module sls_search #(
   assign occ_address0 = first_bank_read[0] ? fetch_word[0][10:1] : fetch_word[1][10:1];
   assign occ_address1 = first_bank_read[1] ? fetch_word[0][10:1] : fetch_word[1][10:1];
 
+  // Break requests, list changes and own-score steps all come from a modify stage, so their
+  // registers load under the registered modify valids instead of the decoded requests.
+  assign modify_valid = lane_write != '0;
+  assign break_possible = modify_valid || init_break_valid;
+  assign list_possible = modify_valid || init_insert_valid;
+
   // flipped variable's own break score, summed during the walk
-  always_ff @(posedge clk) begin
+  logic own_break_clock;
+
+  clock_gate u_own_break_gate (
+    .clock       (clk),
+    .enable      (decision_valid || modify_valid),
+    .test_enable (scan_en),
+    .gated_clock (own_break_clock)
+  );
+
+  always_ff @(posedge own_break_clock) begin
     if (decision_valid) begin
       own_break <= picked_break;
     end else begin

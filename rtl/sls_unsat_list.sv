@@ -8,6 +8,7 @@ module sls_unsat_list (
   input  logic [10:0] remove_position,
   input  logic        insert_valid,
   input  logic [10:0] insert_clause,
+  input  logic        update_possible,
   output logic [10:0] insert_position,
 
   output logic        move_valid,
@@ -73,15 +74,28 @@ module sls_unsat_list (
   assign write_position = insert_alone ? count[10:0] : remove_position;
   assign write_clause = insert_valid ? insert_clause : tail_clause;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Insertions and removals decode captured clause state, so the list registers load under the
+  // registered modify valids, the clear and a refill merge instead.
+  logic [11:0] count_step;
+  logic        merge_live;
+  logic        list_enable;
+  logic        list_clock;
+
+  assign count_step = insert_alone ? 12'd1 : remove_alone ? 12'hfff : 12'd0;
+  assign list_enable = (clear && rst_n) || update_possible || merge_live;
+
+  clock_gate u_list_gate (
+    .clock       (clk),
+    .enable      (list_enable),
+    .test_enable (scan_en),
+    .gated_clock (list_clock)
+  );
+
+  always_ff @(posedge list_clock or negedge rst_n) begin
     if (!rst_n) begin
       count <= 12'd0;
-    end else if (clear) begin
-      count <= 12'd0;
-    end else if (insert_alone) begin
-      count <= count + 12'd1;
-    end else if (remove_alone) begin
-      count <= count - 12'd1;
+    end else begin
+      count <= clear ? 12'd0 : count + count_step;
     end
   end
 
@@ -94,7 +108,7 @@ module sls_unsat_list (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clock) begin
     pending_clause <= tail_clause;
     pending_position <= remove_position;
   end
@@ -136,7 +150,6 @@ module sls_unsat_list (
   logic [1:0]  outstanding;
   logic        access_live;
   logic        access_slot;
-  logic        merge_live;
   logic        merge_slot;
   logic [1:0]  written [2];
   logic [31:0] capture;
@@ -175,12 +188,15 @@ module sls_unsat_list (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clock) begin
     for (int s = 0; s < 2; s++) begin
       if (refill_needed && tail_slot == s) begin
         wait_word[s] <= below_cache;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     access_slot <= read_slot;
     merge_slot <= access_slot;
   end
@@ -189,7 +205,7 @@ module sls_unsat_list (
   assign outstanding[0] = wait_live[0] || (access_live && !access_slot);
   assign outstanding[1] = wait_live[1] || (access_live && access_slot);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clock) begin
     for (int s = 0; s < 2; s++) begin
       if (refill_needed && tail_slot == s) begin
         written[s] <= 2'b00;
@@ -212,7 +228,7 @@ module sls_unsat_list (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clock) begin
     for (int s = 0; s < 2; s++) begin
       if (cross_up && up_slot == s) begin
         slot_data[s] <= {21'd0, insert_clause};
