@@ -171,15 +171,85 @@ estimate_parasitics -placement
 # wire at the slow corner, stays within the size's limit for a 0.15 ns edge
 # (the specification's clock-tree plan derives the limits). The tree builder
 # gives every buffer of a gated branch the root buffer's size.
-set clock_buffer_loads {sg13g2_buf_4 0.065 sg13g2_buf_8 0.130 sg13g2_buf_16 0.260}
-set resized [dict create]
+set clock_buffer_loads {sg13g2_buf_4 0.065 sg13g2_buf_8 0.130}
+set leaves {}
 foreach inst [$block getInsts] {
     set net [clock_buffer_output $inst]
-    if {$net eq "NULL" || [$inst getName] in $trunk || ![is_leaf_net $net]} {
+    if {$net ne "NULL" && [$inst getName] ni $trunk && [is_leaf_net $net]} {
+        lappend leaves [$inst getName]
+    }
+}
+
+# A small gated group whose registers lie far apart leaves a leaf with more
+# wire than an 8x buffer can drive. Such a leaf is split along its longer
+# side into two, each buffer at its own registers' centroid on the same input
+# net, rather than driven by a 16x buffer.
+set split_leaves 0
+set pending [lsort $leaves]
+while {[llength $pending]} {
+    set name [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set inst [$block findInst $name]
+    set net [clock_buffer_output $inst]
+    set load [[sta::find_net [$net getName]] capacitance $slow_scene max]
+    if {$load * 1e12 <= [lindex $clock_buffer_loads end]} {
         continue
     }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] < 2} {
+        continue
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ordered [lmap pair [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]] {lindex $pair 0}]
+    set half [expr {[llength $ordered] / 2}]
+    foreach members [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] \
+            suffix {a b} {
+        set x 0
+        set y 0
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found member_x member_y
+            incr x $member_x
+            incr y $member_y
+        }
+        set count [llength $members]
+        set copy [odb::dbInst_create $block [$inst getMaster] clock_leaf_split_${split_leaves}_$suffix]
+        $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block clock_leaf_split_net_${split_leaves}_$suffix]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm X] connect $copy_net
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lappend leaves [$copy getName]
+        lappend pending [$copy getName]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set leaves [lsearch -all -inline -not -exact $leaves $name]
+    incr split_leaves
+    estimate_parasitics -placement
+}
+global_connect
+utl::info FLW 964 "split $split_leaves leaves over the 8x buffer's load in two"
+estimate_parasitics -placement
+
+set resized [dict create]
+foreach name [lsort $leaves] {
+    set inst [$block findInst $name]
+    set net [clock_buffer_output $inst]
     set load [[sta::find_net [$net getName]] capacitance $slow_scene max]
-    set choice sg13g2_buf_16
+    set choice sg13g2_buf_8
     foreach {master limit} $clock_buffer_loads {
         if {$load * 1e12 <= $limit} {
             set choice $master
@@ -200,6 +270,7 @@ estimate_parasitics -placement
 # at a time, so that the registers stay well inside the skew limit.
 set branch_window 0.10
 set branch_buffers 0
+set hoisted_gates 0
 
 foreach clock {clk_core hclk} {
     set free {}
@@ -221,6 +292,49 @@ foreach clock {clk_core hclk} {
     }
     # gates in name order, so that the inserted buffers' names repeat from run to run
     set target [mean_arrival $free]
+
+    # A branch more than 0.1 ns late has its gate moved up the tree to the
+    # input net of the buffer that clocks it, one level at a time, while that
+    # net stays within the fanout limit and the branch comes out earlier. The
+    # builder hangs the gates on the macro branch with the SRAM clock pins, so
+    # the last gates of a cluster chain came out up to 0.28 ns late.
+    foreach name [lsort [dict keys $gates]] {
+        set gate [dict get $gates $name]
+        set pins [registers_below [[$gate findITerm GCLK] getNet]]
+        set clock_iterm [$gate findITerm CLK]
+        for {set step 0} {$step < 3 && [mean_arrival $pins] > $target + $branch_window} {incr step} {
+            set net [$clock_iterm getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [clock_buffer_output [$driver getInst]] eq "NULL"
+                || [[$driver getInst] getName] in $trunk} {
+                break
+            }
+            set upper [[[$driver getInst] findITerm A] getNet]
+            set upper_loads 0
+            foreach iterm [$upper getITerms] {
+                incr upper_loads [$iterm isInputSignal]
+            }
+            if {$upper_loads >= $fanout_limit} {
+                break
+            }
+            set before [mean_arrival $pins]
+            $clock_iterm disconnect
+            $clock_iterm connect $upper
+            estimate_parasitics -placement
+            if {[mean_arrival $pins] > $before - 0.02} {
+                $clock_iterm disconnect
+                $clock_iterm connect $net
+                estimate_parasitics -placement
+                break
+            }
+            incr hoisted_gates
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy [$driver getInst]
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+
     foreach name [lsort [dict keys $gates]] {
         set gate [dict get $gates $name]
         set pins [registers_below [[$gate findITerm GCLK] getNet]]
@@ -236,4 +350,5 @@ foreach clock {clk_core hclk} {
         }
     }
 }
+utl::info FLW 965 "moved gates of late branches up the tree by $hoisted_gates levels"
 utl::info FLW 961 "delayed early gated branches with $branch_buffers buffers"
