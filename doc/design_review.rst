@@ -75,3 +75,44 @@ one word                    handling, so the unwritten half that the read   writ
 ================  ========  ==============================================  ==============================================  ===================================
 
 The plan also counted fourteen macro clock pins. There are fifteen.
+
+Review of the clock-gating plan
+-------------------------------
+
+Release 1.2 moved every register group that holds its value behind a clock
+gate, 83 gates over 2,878 of 2,979 registers. The plan (the Clock gates and
+Registers on free clocks sections of the specification, and its clock
+trees) was reviewed against the requirements by reading, with synthesis and
+static timing of the gated RTL before placement. Areas worked through with
+no fault shown: enables fed by SRAM outputs (none), lost updates under the
+wider enables and the registered stand-ins, enables high in reset, scan
+shift and capture, and the crossing sources and qualified data behind gates.
+
+================  ========  ==============================================  ==============================================  ===================================
+Finding           Severity  Failing case                                    Fix                                             Covered by
+================  ========  ==============================================  ==============================================  ===================================
+G1 clock-tree     medium    The tree plan still counted 42 gates and        The tree plan is renewed for 83 gates. Wide     ``make check-clocks`` and sign-off
+plan not                    groups of 16 registers or more. With 92 clock   leaves are split in two instead of taking a     ``clocks`` on the signed database
+renewed                     pins on the macro branch, gates hung last in a  16x buffer, late gates move up the tree, and
+                            cluster chain put their registers up to 0.28    gates stand at their registers' centroid.
+                            ns after the free ones, a skew of 0.59 ns
+                            against the early macro pins.
+G2 bus state      low       With ``rst_core_n`` held, or during readout     None. The group is ten ``hclk`` registers, and  sign-off ``power`` on the workload
+gate open in                wait states, ``u_ahb.u_state_gate`` is open in  the workload keeps the gate shut in most
+long waits                  nearly every cycle and saves nothing.           cycles.
+G3 comparator     low       ``u_best_gate``'s enable holds the 12-bit       Stated as an exception in the gating rules.     sign-off ``slack``, gating checks
+in an enable                comparison of the unsatisfied and best counts,
+                            against the rule. Its path had 6.6 ns of slack
+                            before placement.
+G4 deep lane      low       Each lane's ``u_a_gate`` enable is the issue    Stated as an exception in the gating rules.     sign-off ``slack``, gating checks
+A-stage enable              decision, eleven cells deep, with 3.3 ns of
+                            slack before placement.
+G5 hold between   low       728 paths run without logic between registers   The flow's hold repair at both corners after    sign-off ``slack``, hold at the
+gated branches              behind different gates (512 from the current    the tree, at global route and in the ECO.       fast corner in both modes
+                            assignment to the best copy), so a late
+                            capture branch costs hold there.
+G6 break-even     low       The rule that a gate pays from three registers  The rule now counts the branch buffer and       sign-off ``power`` on the workload
+leaves out the              left out the 8x buffer behind each gate and     wire, and gives the duty up to which small
+branch buffer               its wire, about 120 fJ in each open cycle.      groups pay.
+================  ========  ==============================================  ==============================================  ===================================
+

@@ -400,6 +400,10 @@ below gives the reason why not. The rules are these.
   SRAM output, an adder, a wide comparator or a long multiplexer chain. Where
   the exact load condition is deep, a registered stage valid that covers it
   stands in. The reason is timing at the gate, which the next paragraph gives.
+  Two gates that were in the design before keep deeper enables, because
+  they meet timing with margin. The best copy's enable holds the 12-bit
+  comparison of the unsatisfied count with the best count, and each lane's
+  A-stage enable is its issue decision.
 * An enable term that comes from a port or from a register without reset is
   ANDed with the unit's synchronized reset, so that the enable is low in
   reset.
@@ -415,14 +419,17 @@ first path to fail.
 A gate pays for itself from three registers. At the typical corner a
 register's clock pin takes about 22 fJ of internal energy and 4 fJ of pin
 capacitance at each clock cycle, 26 fJ in all, whether or not its output
-changes. The gate takes about 22 fJ a cycle at its clock pin and 14 fJ more in
-each cycle in which it is open. With its enable high in a fraction *d* of
-the cycles, a gate over *n* registers saves 26 *n* (1 - *d*) - 22 - 14 *d*
-fJ a cycle. Two registers save at most 30 fJ, about the cost of the gate's
-branch wire, so groups of one or two bits stay on the free clock unless an
-existing enable already covers them. From three registers the saving is
-positive up to *d* = 0.5, and every larger group here is enabled in far
-fewer cycles than that.
+changes. The gate takes about 22 fJ a cycle at its clock pin. In each cycle in
+which it is open it takes 14 fJ more, and the 8x buffer that starts its
+branch and the branch wire take about 120 fJ. With its enable high in a
+fraction *d* of the cycles, a gate over *n* registers saves
+26 *n* (1 - *d*) - 22 - 146 *d* fJ a cycle. Three registers save energy while
+the gate is open in under a quarter of the cycles, and two only under a
+seventh, by at most 30 fJ, so groups of one or two bits stay on the free
+clock unless an existing enable already covers them. The smallest groups here
+(the engine state, three bits, open in about one cycle in ten, and the
+loader's stream control) save little. Every larger group is enabled in far
+fewer cycles than its break-even point.
 
 ======================================  ======  ==========================================  ======================================
 Gate                                    Domain  Enable                                      Registers behind it

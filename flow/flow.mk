@@ -45,7 +45,7 @@ endef
 $(eval $(call digest,kit,scripts/kit_release.sh))
 $(eval $(call digest,synth,flow/config.mk constraints/sls_engine.sdc design.json $(RTL_FILES)))
 $(eval $(call digest,floorplan,$(FLOORPLAN_SCRIPTS) flow/scan_common.tcl))
-$(eval $(call digest,place,flow/post_global_place.tcl flow/place_capture.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/connect_supplies.tcl flow/place_repair.tcl \
+$(eval $(call digest,place,flow/post_global_place.tcl flow/place_capture.tcl flow/place_gates.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/connect_supplies.tcl flow/place_repair.tcl \
                            flow/layer_rc.tcl))
 $(eval $(call digest,cts,flow/route.mk flow/post_cts.tcl flow/clock_balance.tcl flow/clock_sinks.tcl flow/macro_inputs.tcl flow/sram_slew.tcl))
 $(eval $(call digest,global_route,flow/post_global_route.tcl flow/macro_inputs.tcl flow/sram_slew.tcl))

@@ -99,14 +99,14 @@ from = ["u_bridge.holding_data"]
 to = ["u_ahb.readout_data"]
 reason = "written by the core before it toggles the acknowledge, and captured by the bus on the synchronized acknowledge pulse"
 
-# power on the workload at the typical corner, from the clock-tree plan
+# power on the workload at the typical corner, with registers behind clock gates
 [[goal]]
 figure = "clock_power_mw"
-max = 5.0
+max = 4.5
 
 [[goal]]
 figure = "power_mw"
-max = 16.0
+max = 13.5
 
 # clock-gate, reset and SRAM enable rules on the kit cells, which hold in the mutants' netlist too
 [[extra_bench]]
