@@ -22,6 +22,7 @@ mutants:
 proofs:
 	tests/proofs/access_live_reset.sh
 	tests/proofs/lane_false_hit.sh
+	tests/proofs/score_width.sh
 
 include flow/flow.mk
 include tests/checks.mk

@@ -146,7 +146,9 @@ registers the write data, so that its response never depends on
 `ahb_wdata` in the same cycle. Other writes, and reads of registers held on
 `hclk`, have no wait state. Reads of values held on `clk_core` go through the
 readout handshake and complete after a number of wait states that depends on
-the clock phase (at most 12 `hclk` cycles).
+the clock phase (at most 12 `hclk` cycles). Such a read returns the value at
+the time the core takes the request, also when it repeats the address of the
+read before it and the engine has run in between.
 
 Register map
 ~~~~~~~~~~~~

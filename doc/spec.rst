@@ -538,7 +538,10 @@ images, the bus protocol, each reset alone, the three reset sweeps and a
 random run. A rule bench adds checkers bound to every `sg13g2_slgcp_1` and
 every SRAM macro port, which check the rules of the Clock gates section and
 of the macro enables under Memories. It runs the directed and ``reset_bus``
-runs.
+runs. A readout bench reads an assignment word, runs the engine, waits for
+the interrupt and reads the same word again, so that the second readout
+repeats the selection of the first. It checks that the readout register
+reloads after flips and after a best copy with no new selection.
 
 A reset test must cover every ``hclk`` and every ``clk_core`` cycle of these
 spans. A readout is in flight from the first cycle of its data phase until it
@@ -548,7 +551,11 @@ completion is in flight for the five ``hclk`` cycles before the busy bit
 clears.
 
 A mutant that no port and no rule can see is answered by a proof under
-``tests/proofs/``. ``make proofs`` runs them.
+``tests/proofs/``. ``make proofs`` runs them. A break score counts the
+clauses in which its variable's literal is the only true one, so it never
+exceeds the clause count of 2,048, and bits 12 to 15 of every score are zero
+on a legal problem. The proof for the pick unit's score registers takes that
+bound as its assumption.
 
 Floorplan
 ---------

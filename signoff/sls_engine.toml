@@ -114,6 +114,12 @@ top = "sls_engine_tb"
 files = ["tb/sls_engine_tb.sv", "tb/sls_engine_rules.sv"]
 plusargs = ["+test=directed", "+test=reset_bus"]
 
+# a readout that repeats the selection of the one before a run, which the gated readout register must reload for
+[[extra_bench]]
+top = "sls_engine_gating_tb"
+files = ["tb/sls_engine_gating.sv"]
+plusargs = ["+test=readout"]
+
 # the R13 fix undone, so the tail-cache refill read on u_uns meets a list write
 [[fault]]
 patch = "tests/faults/refill_on_list_write.patch"
