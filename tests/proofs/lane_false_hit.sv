@@ -213,8 +213,7 @@ module lane_false_hit_check (
     .init_state_write                  (init_state_write),
     .init_state_clause                 (init_state_clause),
     .walk_start                        (walk_start),
-    .issue_0_                          (issue[0]),
-    .issue_1_                          (issue[1]),
+    .issue                             (issue),
     .head_clause                       (head_clause),
     .pending_valid                     (pending_valid),
     .pending_clause                    (pending_clause),
@@ -523,6 +522,7 @@ module lane_false_hit_check (
       init_alone: assert ((phase != 2'd0) == (control == 3'd1));
       init_fill: assert (!(phase == 2'd1 && (known || count != 12'd0)));
       init_write: assert (!init_state_write || phase == 2'd2);
+      init_chosen: assert (!chosen_valid || phase == 2'd2);
       init_once: assert (!(known && control == 3'd1 && (evaluate_clause <= {1'b0, tracked}
         || chosen_valid && chosen_clause == tracked || init_state_write && init_state_clause == tracked)));
       visited: assert (!(in_lanes && !seen));

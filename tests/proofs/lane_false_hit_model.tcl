@@ -14,35 +14,59 @@ procs
 flatten
 memory_map
 chformal -remove
-opt_clean
-async2sync
 dffunmap
 opt_clean
+
+# An enable can be one bit of a wider net, such as a stage of the pick
+# pipeline. It is read from the cell, so that no net the checker names is
+# split or renamed.
+proc enable_of {gate} {
+    set listing [tee -q -s result.string dump c:$gate]
+    if {![regexp {\n\s*connect \\GATE ([\\$]\S+)( \[(\d+)\])?\n} $listing -> net - bit]} {
+        puts "PROOF ERROR: the enable of $gate is not a net or one bit of a net"
+        exit 2
+    }
+    if {$bit ne ""} {
+        append net "\[$bit\]"
+    }
+    return $net
+}
 
 # The gated registers load on the rising clock edge while the gate's
 # enable is high, so each one becomes a register with that enable on clk.
 # scan_en is tied low by the checker, so the test enable plays no part.
+# A reset clears a gated register whatever its enable, so the registers
+# take their enables before async2sync, which gives the reset priority.
 set gates [names t:sg13g2_slgcp_1]
-splitnets -format __ t:sg13g2_slgcp_1 %x:+\[GATE\] t:sg13g2_slgcp_1 %d
+if {[llength $gates] == 0} {
+    puts "PROOF ERROR: no clock gate found"
+    exit 2
+}
 select -assert-none t:sg13g2_slgcp_1 %x:+\[CLK\] t:sg13g2_slgcp_1 %d w:clk %d
 set converted 0
 foreach gate $gates {
-    set enable [one "enable of $gate" c:$gate %x:+\[GATE\] c:$gate %d]
-    set loads [names c:$gate %x:+\[GCLK\] %x:+\[CLK\] t:\$dff %i]
-    select -assert-none c:$gate %x:+\[GCLK\] %x c:$gate %d t:\$dff %d w:* %d
-    foreach flop $loads {
-        chtype -set \$dffe c:$flop
-        setparam -set EN_POLARITY 1 c:$flop
-        connect -port $flop EN $enable
-        connect -port $flop CLK clk
-        incr converted
+    set enable [enable_of $gate]
+    select -assert-none c:$gate %x:+\[GCLK\] %x c:$gate %d t:\$dff t:\$adff %u t:\$aldff %u %d w:* %d
+    foreach type {dff adff aldff} {
+        foreach flop [names c:$gate %x:+\[GCLK\] %x:+\[CLK\] t:\$$type %i] {
+            chtype -set \$${type}e c:$flop
+            setparam -set EN_POLARITY 1 c:$flop
+            connect -port $flop EN $enable
+            connect -port $flop CLK clk
+            incr converted
+        }
     }
     delete c:$gate
 }
 opt_clean
 puts "PROOF model: $converted gated registers behind [llength $gates] clock gates now load on their enables"
 select -assert-none t:sg13g2_*
-select -assert-none t:\$dff t:\$dffe %u %x:+\[CLK\] t:\$dff t:\$dffe %u %d w:clk %d
+
+async2sync
+dffunmap
+opt_clean
+select -assert-none t:\$*ff* t:\$dff %d
+select -assert-none t:\$dff %x:+\[CLK\] t:\$dff %d w:clk %d
 
 # Registers that hold no list or clause state, and the occurrence words that
 # the lanes read, take any value in every cycle.
@@ -77,7 +101,7 @@ puts "PROOF model: [llength $flops] registers cut to free values"
 
 expose w:remove_valid w:remove_position w:insert_valid w:insert_clause w:list_clear \
     w:move_valid w:move_clause w:init_state_write w:init_state_clause w:walk_start \
-    w:issue_0_ w:issue_1_ w:head_clause \
+    w:issue w:head_clause \
     w:pending_valid w:pending_clause w:pending_position \
     w:u_list.slot_data\[0\] w:u_list.slot_data\[1\] w:u_list.merged w:u_list.merge_live w:u_list.merge_slot \
     w:u_list.outstanding w:u_list.written\[0\] w:u_list.written\[1\] \

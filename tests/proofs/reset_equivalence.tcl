@@ -33,6 +33,10 @@ select -assert-none t:\$dlatch* t:\$adlatch* t:\$sr t:\$dffsr* t:\$*mem*
 select -assert-none t:\$dff t:\$aldff %u %x:+\[CLK\] t:\$dff t:\$aldff %u %d \
     w:clk_core w:hclk %u t:sg13g2_slgcp_1 %x:+\[GCLK\] t:sg13g2_slgcp_1 %d %u %d
 
+# The mutant meets the design at the first edge of its own clock inside the
+# reset, which a gated clock need not give, so only a free register can pass.
+set free [llength [names c:$flop %x:+\[CLK\] c:$flop %d w:clk_core w:hclk %u %i]]
+
 # the core reset is held asserted
 set driver [one "reset driver" t:* w:$reset %ci1 %i]
 delete c:$driver
@@ -52,6 +56,18 @@ select -assert-none t:\$anyseq
 # loads it at the next edge.
 async2sync
 dffunmap
+
+# Register outputs take the names of their registers, because autoname
+# would now name many of them after their gated clocks.
+yosys cd sls_engine
+foreach flop [names t:\$dff] {
+    set output [names c:$flop %x:+\[Q\] c:$flop %d]
+    if {[regexp {^\$driver\$(.+)$} $flop -> name] && [llength $output] == 1
+            && [string index [lindex $output 0] 0] eq "\$"} {
+        yosys rename [lindex $output 0] $name.stored
+    }
+}
+yosys cd ..
 autoname t:\$dff %co1:+\[Q\] t:\$dff %d
 
 set visible [one "reset-value select" t:\$mux w:$register %ci1 %i]
@@ -68,7 +84,13 @@ yosys cd ..
 
 # Flip-flops and kit cells become ports, so ports, register next states,
 # clock pins and every macro and clock-gate input pin are compared.
+# Elements of one array can load on different gated clocks, and expose
+# turns a register into ports only where one clock drives its whole wire,
+# so register outputs are first split at their drivers.
+splitnets -driver t:\$dff %co1:+\[Q\] t:\$dff %d
 expose -dff -evert-dff -evert
+opt_clean
+select -assert-none t:\$dff
 miter -equiv -flatten -make_outputs -make_outcmp design mutant miter
 hierarchy -top miter
 opt -full
@@ -87,7 +109,7 @@ proc kind {point} {
 }
 
 proc describe {point} {
-    regsub {(_\$mux_Y_B)?\.[dc]$} $point {} register
+    regsub {(_\$mux_Y_B|\.stored)?\.[dc]$} $point {} register
     switch [kind $point] {
         next {return "next state of $register"}
         clock {return "clock of $register"}
@@ -105,6 +127,12 @@ foreach point $compared {
 }
 puts "PROOF compared: $count(port) output ports, $count(next) register next states,\
     $count(clock) register clocks, $count(pin) macro and clock-gate pins"
+foreach kind {port next clock pin} {
+    if {$count($kind) == 0} {
+        puts "PROOF ERROR $register: the miter compares no point of kind $kind"
+        exit 2
+    }
+}
 
 set open [names miter/o:cmp_* %ci1 t:* %i %co1 o:cmp_* %i]
 puts "PROOF $register: [llength $open] of [llength $compared] compared points depend on it"
@@ -117,6 +145,10 @@ foreach point $open {
 set result [tee -q -s result.string sat -prove trigger 0 {*}$shown miter]
 
 if {[string match "*no model found: SUCCESS!*" $result]} {
+    if {!$free} {
+        puts "PROOF ERROR $register: its clock is gated, so the reset need not hold an edge of it"
+        exit 2
+    }
     puts "PROOF PASS $register: mutant and design agree on every compared point while the core reset is asserted"
     exit 0
 }
