@@ -635,11 +635,14 @@ apart up the middle of the die and out to the groups of sinks. The branches
 end in leaf buffers, 4x, each driving a cluster of at most eight register
 clock pins within 80 um. The fifteen macro clock pins (five single-port
 macros with one each, five two-port macros with two) and the clock inputs of
-the 38 clock gates on `clk_core` hang on a separate macro branch, in
+the 77 clock gates on `clk_core` hang on a separate macro branch, in
 clusters of at most four within 300 um. Each clock gate starts a branch of
 its own with an 8x buffer, built in the same way. The `hclk` tree has the
 same levels on a smaller scale. It serves the bus slave and the bus side of
-the crossings beside the south pins, with four clock gates.
+the crossings beside the south pins, with six clock gates. With 2,878 of the
+2,979 registers behind gates, the free branches serve only 101 registers
+spread over the die, and nearly all of the tree's switching in a cycle in
+which the engine walks is on the gated branches that are open.
 
 ========================  ===========  ================================================
 Level                     Cell         Load and spacing
@@ -669,23 +672,45 @@ The builder gives every buffer of a gated branch the size of its root
 buffer, and it leaves the gated branches up to 0.3 ns before the free
 registers. Where a branch's segments are shorter than the buffer spacing,
 it also lets one buffer drive every branch end (16 on the loader's process
-clock), over the fanout limit. A script after the tree therefore splits such
-a buffer into copies on the same input net with at most eight loads each,
-so that the branch keeps its depth, then sizes every leaf buffer that
-drives register clock pins alone to the smallest size whose load fits the
-limits above, and delays each gated branch whose mean arrival is more than
-0.1 ns before the free registers' mean with 4x buffers in front of its gate,
-one at a time. Branch buffers keep the 8x size, because 4x branches added
-about 0.5 ns of insertion in a trial and pushed a macro clock pin past
-3.0 ns. The builder also adds a few balancing loads (unconnected
-inverters) on leaf nets, which the figures below count with the pins.
+clock), over the fanout limit. A script after the tree therefore works in
+five steps.
 
-Each clock gate stands where the placer puts it. Its output net pulls it
-to within 70 um of its registers' centroid, while the registers themselves
-spread up to 895 by 238 um (the best copy) and along the capture rows of the
-SRAM channels, so the gated branch is built from the gate outwards. No gate
-drives its registers directly, because an `sg13g2_slgcp_1` reaches the
-0.15 ns edge at about 20 fF and the smallest gated group has 16 registers.
+#. A buffer over the fanout limit is split into copies on the same input net
+   with at most eight loads each, so that the branch keeps its depth.
+#. Registers that the builder hangs on a branch net more than 0.1 ns before
+   the registers below that net get a leaf buffer of their own.
+#. A leaf whose load exceeds the 8x buffer's limit, or whose pins lie more
+   than 300 um apart, is split at the widest gap along its longer side into
+   two leaves, each buffer at its own registers' centroid. Small gated
+   groups and the free registers, whose registers lie far apart, gave nine
+   such leaves, which the sizing below would otherwise have given 16x
+   buffers. Every leaf buffer is then sized to the smallest size whose load
+   fits the limits above.
+#. A gated branch whose mean arrival is more than 0.1 ns after the free
+   registers' mean has its gate moved up to the input net of the buffer that
+   clocks it, one level at a time, while that net stays within the fanout
+   limit and the branch comes out earlier. The builder hangs the gates on
+   the macro branch with the SRAM clock pins, and the gates last in a cluster
+   chain put their registers up to 0.28 ns after the free ones. A buffer left
+   without loads is removed.
+#. A gated branch whose mean arrival is more than 0.1 ns before the free
+   registers' mean gets 4x buffers in front of its gate, one at a time.
+
+Branch buffers keep the 8x size, because 4x branches added about 0.5 ns of
+insertion in a trial and pushed a macro clock pin past 3.0 ns. The builder
+also adds a few balancing loads (unconnected inverters) on leaf nets, which
+the figures below count with the pins.
+
+Each clock gate stands at the centroid of its registers' clock pins. The
+placer leaves a gate near the logic of its enable, and the SRAM capture
+registers move to their pin edges after global placement, so gates stood up
+to 717 um from their registers (median 186 um). After the capture registers
+have moved, the flow moves each gate to its registers' centroid, and
+detailed placement legalizes it within 33 um of that point (median 14 um).
+The gated branch then starts beside its registers, and the free clock, which
+switches in every cycle, is what travels to the gate. No gate drives its
+registers directly, because an `sg13g2_slgcp_1` reaches the 0.15 ns edge at
+about 20 fF, which three registers and their wire already exceed.
 
 The macro clock pins are balanced with the registers, not clocked ahead of
 them. Clocking them up to 0.3 ns early would add margin to the reads and to

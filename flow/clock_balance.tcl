@@ -181,10 +181,13 @@ foreach inst [$block getInsts] {
 }
 
 # A small gated group whose registers lie far apart leaves a leaf with more
-# wire than an 8x buffer can drive. Such a leaf is split along its longer
-# side into two, each buffer at its own registers' centroid on the same input
-# net, rather than driven by a 16x buffer.
+# wire than an 8x buffer can drive, or pins further apart than the 300 um
+# between branch buffers. Such a leaf is split at the widest gap
+# along its longer side into two, each buffer at its own registers' centroid
+# on the same input net, rather than driven by a 16x buffer. A split at the
+# middle pin kept a register 480 um from its leaf buffer (0.23 ns of slew).
 set split_leaves 0
+set leaf_span 300
 set pending [lsort $leaves]
 while {[llength $pending]} {
     set name [lindex $pending 0]
@@ -192,9 +195,6 @@ while {[llength $pending]} {
     set inst [$block findInst $name]
     set net [clock_buffer_output $inst]
     set load [[sta::find_net [$net getName]] capacitance $slow_scene max]
-    if {$load * 1e12 <= [lindex $clock_buffer_loads end]} {
-        continue
-    }
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -206,10 +206,24 @@ while {[llength $pending]} {
     }
     set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$load * 1e12 <= [lindex $clock_buffer_loads end] && $span <= $leaf_span} {
+        continue
+    }
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set ordered [lmap pair [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]] {lindex $pair 0}]
-    set half [expr {[llength $ordered] / 2}]
+    set positions [lmap iterm $ordered {lindex [$iterm getAvgXY] $axis}]
+    set half 1
+    set widest -1
+    for {set index 1} {$index < [llength $positions]} {incr index} {
+        set gap [expr {[lindex $positions $index] - [lindex $positions [expr {$index - 1}]]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set half $index
+        }
+    }
     foreach members [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] \
             suffix {a b} {
         set x 0
@@ -241,7 +255,7 @@ while {[llength $pending]} {
     estimate_parasitics -placement
 }
 global_connect
-utl::info FLW 964 "split $split_leaves leaves over the 8x buffer's load in two"
+utl::info FLW 964 "split $split_leaves leaves over the 8x buffer's load or 300 um across in two"
 estimate_parasitics -placement
 
 set resized [dict create]
@@ -271,6 +285,7 @@ estimate_parasitics -placement
 set branch_window 0.10
 set branch_buffers 0
 set hoisted_gates 0
+set orphans {}
 
 foreach clock {clk_core hclk} {
     set free {}
@@ -329,8 +344,7 @@ foreach clock {clk_core hclk} {
             }
             incr hoisted_gates
             if {[llength [$net getITerms]] == 1} {
-                odb::dbInst_destroy [$driver getInst]
-                odb::dbNet_destroy $net
+                lappend orphans [[$driver getInst] getName]
             }
         }
     }
@@ -350,5 +364,15 @@ foreach clock {clk_core hclk} {
         }
     }
 }
-utl::info FLW 965 "moved gates of late branches up the tree by $hoisted_gates levels"
+# buffers that a moved gate left without loads
+foreach name $orphans {
+    set orphan [$block findInst $name]
+    set net [[$orphan findITerm X] getNet]
+    [$orphan findITerm A] disconnect
+    [$orphan findITerm X] disconnect
+    odb::dbInst_destroy $orphan
+    odb::dbNet_destroy $net
+}
+estimate_parasitics -placement
+utl::info FLW 965 "moved gates of late branches up the tree by $hoisted_gates levels, [llength $orphans] buffers left without loads removed"
 utl::info FLW 961 "delayed early gated branches with $branch_buffers buffers"
