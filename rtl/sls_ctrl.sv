@@ -179,10 +179,22 @@ module sls_ctrl (
 
   always_comb begin
     case (state)
-      IDLE: next_state = loaded ? INIT : IDLE;
+      IDLE: begin
+        if (loaded) begin
+          next_state = INIT;
+        end else begin
+          next_state = IDLE;
+        end
+      end
       PICK: next_state = WALK;
       WALK: next_state = FINISH;
-      default: next_state = proceed ? PICK : IDLE;
+      default: begin
+        if (proceed) begin
+          next_state = PICK;
+        end else begin
+          next_state = IDLE;
+        end
+      end
     endcase
   end
 
