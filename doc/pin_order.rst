@@ -16,73 +16,73 @@ West edge
 =====  ===========  =========  =========  =========  ======
 Order  Port         Direction  x          y          Layer
 =====  ===========  =========  =========  =========  ======
-1      ld_ready     out        0.36       742.14     Metal3
-2      ld_valid     in         0.36       742.98     Metal3
-3      ld_last      in         0.36       750.54     Metal3
-4      ld_data[19]  in         0.36       751.38     Metal3
-5      ld_data[18]  in         0.36       752.22     Metal3
-6      ld_data[5]   in         0.36       755.58     Metal3
-7      ld_data[4]   in         0.36       756.42     Metal3
-8      ld_data[3]   in         0.36       758.94     Metal3
-9      ld_data[8]   in         0.36       760.62     Metal3
-10     ld_data[16]  in         0.36       762.30     Metal3
-11     ld_data[2]   in         0.36       763.14     Metal3
-12     ld_data[6]   in         0.36       763.98     Metal3
-13     ld_data[7]   in         0.36       764.82     Metal3
-14     ld_data[17]  in         0.36       766.50     Metal3
-15     ld_data[9]   in         0.36       769.02     Metal3
-16     ld_data[24]  in         0.36       769.86     Metal3
-17     ld_data[0]   in         0.36       770.70     Metal3
-18     ld_data[1]   in         0.36       776.58     Metal3
-19     ld_data[25]  in         0.36       780.78     Metal3
-20     ld_data[14]  in         0.36       783.30     Metal3
-21     ld_data[28]  in         0.36       784.14     Metal3
-22     ld_data[10]  in         0.36       789.18     Metal3
-23     ld_data[13]  in         0.36       790.02     Metal3
-24     ld_data[11]  in         0.36       790.86     Metal3
-25     ld_data[12]  in         0.36       793.38     Metal3
-26     ld_data[15]  in         0.36       795.90     Metal3
-27     ld_data[29]  in         0.36       799.26     Metal3
-28     ld_data[32]  in         0.36       801.78     Metal3
-29     ld_data[21]  in         0.36       807.66     Metal3
-30     ld_data[35]  in         0.36       810.18     Metal3
-31     ld_data[27]  in         0.36       818.58     Metal3
-32     ld_data[26]  in         0.36       819.42     Metal3
-33     ld_data[37]  in         0.36       820.26     Metal3
-34     ld_data[45]  in         0.36       823.62     Metal3
-35     ld_data[38]  in         0.36       824.46     Metal3
-36     ld_data[41]  in         0.36       825.30     Metal3
-37     ld_data[23]  in         0.36       830.34     Metal3
-38     ld_data[36]  in         0.36       831.18     Metal3
-39     ld_data[34]  in         0.36       832.02     Metal3
-40     ld_data[42]  in         0.36       832.86     Metal3
-41     ld_data[20]  in         0.36       834.54     Metal3
-42     ld_data[39]  in         0.36       835.38     Metal3
-43     ld_data[44]  in         0.36       836.22     Metal3
-44     ld_data[22]  in         0.36       837.06     Metal3
-45     ld_data[30]  in         0.36       837.90     Metal3
-46     ld_data[51]  in         0.36       838.74     Metal3
-47     ld_data[62]  in         0.36       839.58     Metal3
-48     ld_data[33]  in         0.36       840.42     Metal3
-49     ld_data[40]  in         0.36       841.26     Metal3
-50     ld_data[48]  in         0.36       842.10     Metal3
-51     ld_data[43]  in         0.36       842.94     Metal3
-52     ld_data[63]  in         0.36       843.78     Metal3
-53     ld_data[59]  in         0.36       844.62     Metal3
-54     ld_data[56]  in         0.36       845.46     Metal3
-55     ld_data[53]  in         0.36       846.30     Metal3
-56     ld_data[31]  in         0.36       847.14     Metal3
-57     ld_data[49]  in         0.36       847.98     Metal3
-58     ld_data[46]  in         0.36       848.82     Metal3
-59     ld_data[61]  in         0.36       849.66     Metal3
-60     ld_data[50]  in         0.36       850.50     Metal3
-61     ld_data[57]  in         0.36       851.34     Metal3
-62     ld_data[55]  in         0.36       852.18     Metal3
-63     ld_data[60]  in         0.36       853.02     Metal3
-64     ld_data[54]  in         0.36       853.86     Metal3
-65     ld_data[58]  in         0.36       854.70     Metal3
-66     ld_data[47]  in         0.36       855.54     Metal3
-67     ld_data[52]  in         0.36       856.38     Metal3
+1      ld_ready     out        0.36       727.02     Metal3
+2      ld_valid     in         0.36       727.86     Metal3
+3      ld_last      in         0.36       741.30     Metal3
+4      ld_data[9]   in         0.36       769.86     Metal3
+5      ld_data[26]  in         0.36       770.70     Metal3
+6      ld_data[18]  in         0.36       773.22     Metal3
+7      ld_data[19]  in         0.36       775.74     Metal3
+8      ld_data[17]  in         0.36       781.62     Metal3
+9      ld_data[6]   in         0.36       783.30     Metal3
+10     ld_data[27]  in         0.36       784.14     Metal3
+11     ld_data[7]   in         0.36       784.98     Metal3
+12     ld_data[3]   in         0.36       786.66     Metal3
+13     ld_data[8]   in         0.36       788.34     Metal3
+14     ld_data[5]   in         0.36       793.38     Metal3
+15     ld_data[45]  in         0.36       794.22     Metal3
+16     ld_data[4]   in         0.36       795.90     Metal3
+17     ld_data[10]  in         0.36       796.74     Metal3
+18     ld_data[28]  in         0.36       797.58     Metal3
+19     ld_data[29]  in         0.36       798.42     Metal3
+20     ld_data[41]  in         0.36       800.10     Metal3
+21     ld_data[44]  in         0.36       803.46     Metal3
+22     ld_data[12]  in         0.36       808.50     Metal3
+23     ld_data[42]  in         0.36       811.02     Metal3
+24     ld_data[43]  in         0.36       811.86     Metal3
+25     ld_data[40]  in         0.36       820.26     Metal3
+26     ld_data[2]   in         0.36       821.10     Metal3
+27     ld_data[39]  in         0.36       822.78     Metal3
+28     ld_data[0]   in         0.36       823.62     Metal3
+29     ld_data[49]  in         0.36       824.46     Metal3
+30     ld_data[11]  in         0.36       825.30     Metal3
+31     ld_data[38]  in         0.36       826.14     Metal3
+32     ld_data[21]  in         0.36       826.98     Metal3
+33     ld_data[58]  in         0.36       827.82     Metal3
+34     ld_data[14]  in         0.36       828.66     Metal3
+35     ld_data[13]  in         0.36       829.50     Metal3
+36     ld_data[16]  in         0.36       830.34     Metal3
+37     ld_data[32]  in         0.36       831.18     Metal3
+38     ld_data[56]  in         0.36       832.02     Metal3
+39     ld_data[37]  in         0.36       832.86     Metal3
+40     ld_data[35]  in         0.36       833.70     Metal3
+41     ld_data[59]  in         0.36       834.54     Metal3
+42     ld_data[54]  in         0.36       835.38     Metal3
+43     ld_data[15]  in         0.36       836.22     Metal3
+44     ld_data[57]  in         0.36       837.06     Metal3
+45     ld_data[55]  in         0.36       837.90     Metal3
+46     ld_data[22]  in         0.36       838.74     Metal3
+47     ld_data[53]  in         0.36       839.58     Metal3
+48     ld_data[23]  in         0.36       840.42     Metal3
+49     ld_data[61]  in         0.36       841.26     Metal3
+50     ld_data[1]   in         0.36       842.10     Metal3
+51     ld_data[63]  in         0.36       842.94     Metal3
+52     ld_data[48]  in         0.36       843.78     Metal3
+53     ld_data[31]  in         0.36       844.62     Metal3
+54     ld_data[50]  in         0.36       845.46     Metal3
+55     ld_data[51]  in         0.36       846.30     Metal3
+56     ld_data[52]  in         0.36       847.14     Metal3
+57     ld_data[36]  in         0.36       847.98     Metal3
+58     ld_data[20]  in         0.36       848.82     Metal3
+59     ld_data[33]  in         0.36       849.66     Metal3
+60     ld_data[25]  in         0.36       850.50     Metal3
+61     ld_data[47]  in         0.36       851.34     Metal3
+62     ld_data[24]  in         0.36       852.18     Metal3
+63     ld_data[62]  in         0.36       853.02     Metal3
+64     ld_data[60]  in         0.36       853.86     Metal3
+65     ld_data[34]  in         0.36       854.70     Metal3
+66     ld_data[46]  in         0.36       855.54     Metal3
+67     ld_data[30]  in         0.36       856.38     Metal3
 =====  ===========  =========  =========  =========  ======
 
 South edge

@@ -568,10 +568,13 @@ the floorplan step removes again, so the core needs
 (266,846 + 2,043,047) / 0.52 = 4.442 mm2. At aspect 1.6, rounded up to
 whole rows and sites, that is a core of 2665.0 x 1667.0 um (4.443 mm2) inside
 a die of 2705.3 x 1712.3 um (4.632 mm2), with 20 um margins for the supply
-ring. Both boxes are constants of the flow settings. The outline check
-derives them again from the synthesized netlist and fails when the netlist
-would move them or the starting utilization leaves 52% by more than half a
-point.
+ring. Both boxes are constants of the flow settings, and the die area is a
+locked limit. The outline check fails when the synthesized netlist's
+starting utilization leaves 52% by more than half a point, and it reports
+the core that the netlist alone would derive. The gated RTL of release 1.2
+removed hold multiplexers, and its netlist starts at 51.87% (261,437 um2 of
+standard cells without buffers), which alone would derive a core of
+2658.72 x 1666.98 um, so the outline of release 1.0 stands.
 
 ========================================  ============================================================
 Item                                      Placement
