@@ -735,7 +735,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 770.6 0.72 770.8 ;
+        RECT  0 823.52 0.72 823.72 ;
     END
   END ld_data[0]
   PIN ld_data[10]
@@ -743,7 +743,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 789.08 0.72 789.28 ;
+        RECT  0 796.64 0.72 796.84 ;
     END
   END ld_data[10]
   PIN ld_data[11]
@@ -751,7 +751,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 790.76 0.72 790.96 ;
+        RECT  0 825.2 0.72 825.4 ;
     END
   END ld_data[11]
   PIN ld_data[12]
@@ -759,7 +759,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 793.28 0.72 793.48 ;
+        RECT  0 808.4 0.72 808.6 ;
     END
   END ld_data[12]
   PIN ld_data[13]
@@ -767,7 +767,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 789.92 0.72 790.12 ;
+        RECT  0 829.4 0.72 829.6 ;
     END
   END ld_data[13]
   PIN ld_data[14]
@@ -775,7 +775,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 783.2 0.72 783.4 ;
+        RECT  0 828.56 0.72 828.76 ;
     END
   END ld_data[14]
   PIN ld_data[15]
@@ -783,7 +783,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 795.8 0.72 796 ;
+        RECT  0 836.12 0.72 836.32 ;
     END
   END ld_data[15]
   PIN ld_data[16]
@@ -791,7 +791,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 762.2 0.72 762.4 ;
+        RECT  0 830.24 0.72 830.44 ;
     END
   END ld_data[16]
   PIN ld_data[17]
@@ -799,7 +799,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 766.4 0.72 766.6 ;
+        RECT  0 781.52 0.72 781.72 ;
     END
   END ld_data[17]
   PIN ld_data[18]
@@ -807,7 +807,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 752.12 0.72 752.32 ;
+        RECT  0 773.12 0.72 773.32 ;
     END
   END ld_data[18]
   PIN ld_data[19]
@@ -815,7 +815,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 751.28 0.72 751.48 ;
+        RECT  0 775.64 0.72 775.84 ;
     END
   END ld_data[19]
   PIN ld_data[1]
@@ -823,7 +823,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 776.48 0.72 776.68 ;
+        RECT  0 842 0.72 842.2 ;
     END
   END ld_data[1]
   PIN ld_data[20]
@@ -831,7 +831,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 834.44 0.72 834.64 ;
+        RECT  0 848.72 0.72 848.92 ;
     END
   END ld_data[20]
   PIN ld_data[21]
@@ -839,7 +839,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 807.56 0.72 807.76 ;
+        RECT  0 826.88 0.72 827.08 ;
     END
   END ld_data[21]
   PIN ld_data[22]
@@ -847,7 +847,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 836.96 0.72 837.16 ;
+        RECT  0 838.64 0.72 838.84 ;
     END
   END ld_data[22]
   PIN ld_data[23]
@@ -855,7 +855,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 830.24 0.72 830.44 ;
+        RECT  0 840.32 0.72 840.52 ;
     END
   END ld_data[23]
   PIN ld_data[24]
@@ -863,7 +863,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 769.76 0.72 769.96 ;
+        RECT  0 852.08 0.72 852.28 ;
     END
   END ld_data[24]
   PIN ld_data[25]
@@ -871,7 +871,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 780.68 0.72 780.88 ;
+        RECT  0 850.4 0.72 850.6 ;
     END
   END ld_data[25]
   PIN ld_data[26]
@@ -879,7 +879,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 819.32 0.72 819.52 ;
+        RECT  0 770.6 0.72 770.8 ;
     END
   END ld_data[26]
   PIN ld_data[27]
@@ -887,7 +887,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 818.48 0.72 818.68 ;
+        RECT  0 784.04 0.72 784.24 ;
     END
   END ld_data[27]
   PIN ld_data[28]
@@ -895,7 +895,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 784.04 0.72 784.24 ;
+        RECT  0 797.48 0.72 797.68 ;
     END
   END ld_data[28]
   PIN ld_data[29]
@@ -903,7 +903,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 799.16 0.72 799.36 ;
+        RECT  0 798.32 0.72 798.52 ;
     END
   END ld_data[29]
   PIN ld_data[2]
@@ -911,7 +911,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 763.04 0.72 763.24 ;
+        RECT  0 821 0.72 821.2 ;
     END
   END ld_data[2]
   PIN ld_data[30]
@@ -919,7 +919,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 837.8 0.72 838 ;
+        RECT  0 856.28 0.72 856.48 ;
     END
   END ld_data[30]
   PIN ld_data[31]
@@ -927,7 +927,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 847.04 0.72 847.24 ;
+        RECT  0 844.52 0.72 844.72 ;
     END
   END ld_data[31]
   PIN ld_data[32]
@@ -935,7 +935,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 801.68 0.72 801.88 ;
+        RECT  0 831.08 0.72 831.28 ;
     END
   END ld_data[32]
   PIN ld_data[33]
@@ -943,7 +943,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 840.32 0.72 840.52 ;
+        RECT  0 849.56 0.72 849.76 ;
     END
   END ld_data[33]
   PIN ld_data[34]
@@ -951,7 +951,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 831.92 0.72 832.12 ;
+        RECT  0 854.6 0.72 854.8 ;
     END
   END ld_data[34]
   PIN ld_data[35]
@@ -959,7 +959,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 810.08 0.72 810.28 ;
+        RECT  0 833.6 0.72 833.8 ;
     END
   END ld_data[35]
   PIN ld_data[36]
@@ -967,7 +967,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 831.08 0.72 831.28 ;
+        RECT  0 847.88 0.72 848.08 ;
     END
   END ld_data[36]
   PIN ld_data[37]
@@ -975,7 +975,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 820.16 0.72 820.36 ;
+        RECT  0 832.76 0.72 832.96 ;
     END
   END ld_data[37]
   PIN ld_data[38]
@@ -983,7 +983,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 824.36 0.72 824.56 ;
+        RECT  0 826.04 0.72 826.24 ;
     END
   END ld_data[38]
   PIN ld_data[39]
@@ -991,7 +991,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 835.28 0.72 835.48 ;
+        RECT  0 822.68 0.72 822.88 ;
     END
   END ld_data[39]
   PIN ld_data[3]
@@ -999,7 +999,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 758.84 0.72 759.04 ;
+        RECT  0 786.56 0.72 786.76 ;
     END
   END ld_data[3]
   PIN ld_data[40]
@@ -1007,7 +1007,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 841.16 0.72 841.36 ;
+        RECT  0 820.16 0.72 820.36 ;
     END
   END ld_data[40]
   PIN ld_data[41]
@@ -1015,7 +1015,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 825.2 0.72 825.4 ;
+        RECT  0 800 0.72 800.2 ;
     END
   END ld_data[41]
   PIN ld_data[42]
@@ -1023,7 +1023,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 832.76 0.72 832.96 ;
+        RECT  0 810.92 0.72 811.12 ;
     END
   END ld_data[42]
   PIN ld_data[43]
@@ -1031,7 +1031,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 842.84 0.72 843.04 ;
+        RECT  0 811.76 0.72 811.96 ;
     END
   END ld_data[43]
   PIN ld_data[44]
@@ -1039,7 +1039,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 836.12 0.72 836.32 ;
+        RECT  0 803.36 0.72 803.56 ;
     END
   END ld_data[44]
   PIN ld_data[45]
@@ -1047,7 +1047,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 823.52 0.72 823.72 ;
+        RECT  0 794.12 0.72 794.32 ;
     END
   END ld_data[45]
   PIN ld_data[46]
@@ -1055,7 +1055,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 848.72 0.72 848.92 ;
+        RECT  0 855.44 0.72 855.64 ;
     END
   END ld_data[46]
   PIN ld_data[47]
@@ -1063,7 +1063,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 855.44 0.72 855.64 ;
+        RECT  0 851.24 0.72 851.44 ;
     END
   END ld_data[47]
   PIN ld_data[48]
@@ -1071,7 +1071,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 842 0.72 842.2 ;
+        RECT  0 843.68 0.72 843.88 ;
     END
   END ld_data[48]
   PIN ld_data[49]
@@ -1079,7 +1079,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 847.88 0.72 848.08 ;
+        RECT  0 824.36 0.72 824.56 ;
     END
   END ld_data[49]
   PIN ld_data[4]
@@ -1087,7 +1087,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 756.32 0.72 756.52 ;
+        RECT  0 795.8 0.72 796 ;
     END
   END ld_data[4]
   PIN ld_data[50]
@@ -1095,7 +1095,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 850.4 0.72 850.6 ;
+        RECT  0 845.36 0.72 845.56 ;
     END
   END ld_data[50]
   PIN ld_data[51]
@@ -1103,7 +1103,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 838.64 0.72 838.84 ;
+        RECT  0 846.2 0.72 846.4 ;
     END
   END ld_data[51]
   PIN ld_data[52]
@@ -1111,7 +1111,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 856.28 0.72 856.48 ;
+        RECT  0 847.04 0.72 847.24 ;
     END
   END ld_data[52]
   PIN ld_data[53]
@@ -1119,7 +1119,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 846.2 0.72 846.4 ;
+        RECT  0 839.48 0.72 839.68 ;
     END
   END ld_data[53]
   PIN ld_data[54]
@@ -1127,7 +1127,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 853.76 0.72 853.96 ;
+        RECT  0 835.28 0.72 835.48 ;
     END
   END ld_data[54]
   PIN ld_data[55]
@@ -1135,7 +1135,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 852.08 0.72 852.28 ;
+        RECT  0 837.8 0.72 838 ;
     END
   END ld_data[55]
   PIN ld_data[56]
@@ -1143,7 +1143,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 845.36 0.72 845.56 ;
+        RECT  0 831.92 0.72 832.12 ;
     END
   END ld_data[56]
   PIN ld_data[57]
@@ -1151,7 +1151,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 851.24 0.72 851.44 ;
+        RECT  0 836.96 0.72 837.16 ;
     END
   END ld_data[57]
   PIN ld_data[58]
@@ -1159,7 +1159,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 854.6 0.72 854.8 ;
+        RECT  0 827.72 0.72 827.92 ;
     END
   END ld_data[58]
   PIN ld_data[59]
@@ -1167,7 +1167,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 844.52 0.72 844.72 ;
+        RECT  0 834.44 0.72 834.64 ;
     END
   END ld_data[59]
   PIN ld_data[5]
@@ -1175,7 +1175,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 755.48 0.72 755.68 ;
+        RECT  0 793.28 0.72 793.48 ;
     END
   END ld_data[5]
   PIN ld_data[60]
@@ -1183,7 +1183,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 852.92 0.72 853.12 ;
+        RECT  0 853.76 0.72 853.96 ;
     END
   END ld_data[60]
   PIN ld_data[61]
@@ -1191,7 +1191,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 849.56 0.72 849.76 ;
+        RECT  0 841.16 0.72 841.36 ;
     END
   END ld_data[61]
   PIN ld_data[62]
@@ -1199,7 +1199,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 839.48 0.72 839.68 ;
+        RECT  0 852.92 0.72 853.12 ;
     END
   END ld_data[62]
   PIN ld_data[63]
@@ -1207,7 +1207,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 843.68 0.72 843.88 ;
+        RECT  0 842.84 0.72 843.04 ;
     END
   END ld_data[63]
   PIN ld_data[6]
@@ -1215,7 +1215,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 763.88 0.72 764.08 ;
+        RECT  0 783.2 0.72 783.4 ;
     END
   END ld_data[6]
   PIN ld_data[7]
@@ -1223,7 +1223,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 764.72 0.72 764.92 ;
+        RECT  0 784.88 0.72 785.08 ;
     END
   END ld_data[7]
   PIN ld_data[8]
@@ -1231,7 +1231,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 760.52 0.72 760.72 ;
+        RECT  0 788.24 0.72 788.44 ;
     END
   END ld_data[8]
   PIN ld_data[9]
@@ -1239,7 +1239,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 768.92 0.72 769.12 ;
+        RECT  0 769.76 0.72 769.96 ;
     END
   END ld_data[9]
   PIN ld_last
@@ -1247,7 +1247,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 750.44 0.72 750.64 ;
+        RECT  0 741.2 0.72 741.4 ;
     END
   END ld_last
   PIN ld_ready
@@ -1255,7 +1255,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 742.04 0.72 742.24 ;
+        RECT  0 726.92 0.72 727.12 ;
     END
   END ld_ready
   PIN ld_valid
@@ -1263,7 +1263,7 @@ MACRO sls_engine
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 742.88 0.72 743.08 ;
+        RECT  0 727.76 0.72 727.96 ;
     END
   END ld_valid
   PIN rst_core_n
