@@ -78,49 +78,63 @@ foreach clock {clk_core hclk} {
 # into copies beside it on the same input net, each driving at most eight
 # of the loads, so that the branch keeps its depth and its delay. A copy at
 # its loads' centroid was tried first, and the long input wire behind the
-# weak clock gate made that branch 0.19 ns late.
-set fanout_limit 8
-set copies 0
-foreach inst [$block getInsts] {
-    set net [clock_buffer_output $inst]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+# weak clock gate made that branch 0.19 ns late. The leaf splits below add a
+# load to their parent net, so the pass runs again after them, and each pass
+# repeats until no buffer is over the limit.
+proc split_over_fanout {block limit} {
+    set copies 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            set net [clock_buffer_output $inst]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            set count [llength $loads]
+            if {$count <= $limit} {
+                continue
+            }
+            set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+            set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+            set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
+            set groups [expr {($count + $limit - 1) / $limit}]
+            set size [expr {($count + $groups - 1) / $groups}]
+            set input [[$inst findITerm A] getNet]
+            for {set group 1} {$group < $groups} {incr group} {
+                set members [lmap pair [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $pair 0}]
+                set copy [odb::dbInst_create $block [$inst getMaster] clock_split_buffer_$::clock_split_copies]
+                $copy setLocation {*}[$inst getLocation]
+                $copy setPlacementStatus PLACED
+                set copy_net [odb::dbNet_create $block clock_split_net_$::clock_split_copies]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect $input
+                [$copy findITerm X] connect $copy_net
+                foreach iterm $members {
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                }
+                incr ::clock_split_copies
+                incr copies
+                set again 1
+            }
         }
     }
-    set count [llength $loads]
-    if {$count <= $fanout_limit} {
-        continue
-    }
-    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
-    set groups [expr {($count + $fanout_limit - 1) / $fanout_limit}]
-    set size [expr {($count + $groups - 1) / $groups}]
-    set input [[$inst findITerm A] getNet]
-    for {set group 1} {$group < $groups} {incr group} {
-        set members [lmap pair [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $pair 0}]
-        set copy [odb::dbInst_create $block [$inst getMaster] clock_split_buffer_$copies]
-        $copy setLocation {*}[$inst getLocation]
-        $copy setPlacementStatus PLACED
-        set copy_net [odb::dbNet_create $block clock_split_net_$copies]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm X] connect $copy_net
-        foreach iterm $members {
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        incr copies
-    }
+    global_connect
+    return $copies
 }
-global_connect
+
+set fanout_limit 8
+set ::clock_split_copies 0
+set copies [split_over_fanout $block $fanout_limit]
 utl::info FLW 962 "split clock buffers over the fanout limit into $copies copies"
 estimate_parasitics -placement
 
@@ -256,6 +270,7 @@ while {[llength $pending]} {
 }
 global_connect
 utl::info FLW 964 "split $split_leaves leaves over the 8x buffer's load or 300 um across in two"
+utl::info FLW 962 "split clock buffers over the fanout limit after the leaf splits into [split_over_fanout $block $fanout_limit] copies"
 estimate_parasitics -placement
 
 set resized [dict create]
