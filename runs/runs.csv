@@ -43,3 +43,6 @@ cts-trJ,5_1_grt,0.07,0.000,0.10,0,not run,not measured,"trG with leaf sizing and
 release-1.1-a,6_final,-0.037,-0.037,0.076,0,not run,not measured,"fresh clone at 76b7e71 stopped after its ECO; sign-off's timing, electrical, clock and power checks: power 15.00 mW, clock 4.30 mW, but setup miss into a register hung early on a branch net and a clock buffer with fanout 16"
 release-1.1-b,6_final,0.334,0.000,0.100,0,0,396675,"fresh clone at 2fe4b79: make signoff --record SIGNOFF PASS (31 passed), power 15.02 mW; dropped because a second clone built a different tree database (gate order by object handle)"
 release-1.1,6_final,0.246,0.000,0.105,0,0,396753,"release 1.1 at 591126b: fresh clones at 6fb53f8 built equal databases and views; make signoff --record at 21e9651 SIGNOFF PASS (31 passed) with all own scripts, then at 591126b --release and a plain make signoff both SIGNOFF PASS (32 passed); power 15.02 mW, clock 4.33 mW"
+gate-trial1,5_1_grt,0.11,0.000,0.10,0,not run,not measured,"first placement of the gated netlist (83 gates), stock tree balance: tree had nine 16x leaf buffers and registers 2.144 to 2.550 ns against macro pins from 1.958 ns (skew 0.59 ns); at global route setup +0.11 ns, hold +0.10 ns"
+gate-trial1b,6_final,0.11,0.000,0.10,0,0,not measured,"trial1 with wide leaves split and late gates moved up: no 16x buffer, skew 0.475 ns at the tree; routed clean; sign-off power 10.03 mW (clock 2.88 mW), 53 quiet free registers; clock-pin slew 226 ps at typical on a leaf split at its middle pin; ECO stopped"
+gate-trial2,4_cts,0.21,0.000,0.10,not run,not run,not measured,"gates at their registers' centroids (median 14 um after legalizing, from 186 um), leaves split at the widest gap and when over 300 um across: 21 splits, 19 gate moves, 38 delay buffers, skew 0.447 ns; global route of the previous split rule had no overflow, setup +0.14 ns"
