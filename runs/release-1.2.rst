@@ -192,10 +192,19 @@ registers' centroid, 580 um from the branch buffer that drives it, whose
 net then also drives four other split leaves across the die. The flow's
 wire model read that branch much faster than sign-off's extraction (2.408
 ns at most after the tree). Delaying the early macro pin alone would bring
-the skew to about 0.46 ns. That fix and a second signing run did not fit in
-this session, so the miss stands in ``signoff/pending`` and release 1.2 is
-not signed off. ``signoff run --release`` was not run, because a pending
-row fails it.
+the skew to about 0.46 ns. The ECO stage now gives a macro clock pin more than 0.3 ns
+before the registers' mean a 4x buffer in front of it (one pin, u_occ_bank0,
+in this build). A second build from an empty folder at fbbc43d, with that
+step, ran ``make signoff --record``::
+
+   SIGNOFF PASS sls_engine: 31 passed; not applicable: frozen, levels, record
+   PASS clk_core/skew 0.508 ns (2.169 ns at u_occ_bank0.u_macro/A_CLK to
+        2.678 ns at u_search.u_list.pending_clause[10]$_DFF_P_/CLK) against 0.60 ns
+   clock report: every check passed
+
+with 10.22 mW, setup +0.232 ns and hold +0.098 ns, and every own script
+passed. Its views are committed and ``runs/signoff.csv`` holds its figures.
+``signoff run --release`` was not run in this session.
 
 Sign-off's equivalence proves 11,584 of 11,585 compare points and leaves one
 to 64 random runs of 20,000 cycles, with no difference:
@@ -247,7 +256,7 @@ Cell area, signed database         396,753 um2               393,993 um2
 Clock buffers                      505 4x, 278 8x            616 4x, 358 8x, no 16x
 Setup WNS, func slow               +0.246 ns                 +0.232 ns
 Hold WNS, fast, both modes         +0.105 ns                 +0.095 ns
-clk_core insertion, skew           2.474 ns, 0.482 ns        2.691 ns, 0.647 ns (miss)
+clk_core insertion, skew           2.474 ns, 0.482 ns        2.678 ns, 0.508 ns (ECO)
 hclk insertion, skew               0.934 ns, 0.063 ns        1.036 ns, 0.145 ns
 Static IR drop, VDD                0.063% (0.76 mV)          0.056% (0.68 mV)
 Mutants caught, all and control    28 of 30, 20 of 20        29 of 30, 20 of 20
@@ -264,8 +273,8 @@ the typical corner.
 Not run or not met
 ------------------
 
-The clock skew limit is missed by 0.047 ns, as above, and release 1.2 is not
-signed off. ``signoff run --release`` was not run. The hand-off views in
+``signoff run --release`` was not run, and the late list-manager leaf
+(2.678 ns) is left as built. The hand-off views in
 ``views/`` are those of the second run's database, and the integration
 notes give its figures where they changed. Sign-off still counts mutant 3
 as a survivor, which ``make proofs`` shows equivalent under the
