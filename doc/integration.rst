@@ -9,10 +9,10 @@ document. The figures are those of release 1.1, flow variant ``eco`` built by
 each table names the run that measured them. Release 1.0 differs only in its
 clock trees, and its figures stand in ``runs/release-1.0.rst``.
 
-Release 1.2, which puts nearly every register behind a clock gate, passed its
-signing run, and the committed views are its own. Its ports, budgets,
+Release 1.2, which puts nearly every register behind a clock gate, is
+signed off, and the committed views are its own. Its ports, budgets,
 outline and grid are those below. The figures that differ are these, from
-its signing run at commit fbbc43d (``runs/release-1.2.rst``).
+its signing run at commit 38cdf60 (``runs/release-1.2.rst``).
 
 ==================================  ==============================  ==============================
 Figure                              Release 1.1                     Release 1.2
@@ -20,15 +20,13 @@ Figure                              Release 1.1                     Release 1.2
 power on the workload               15.0 mW                         10.2 mW
 clock network                       4.3 mW                          3.1 mW
 registers                           5.0 mW                          1.4 mW
-clk_core registers, slow corner     1.992 to 2.474 ns               2.239 to 2.691 ns
-clk_core macro clock pins           2.071 to 2.320 ns               2.043 to 2.479 ns
+clk_core registers, slow corner     1.992 to 2.474 ns               2.239 to 2.678 ns
+clk_core macro clock pins           2.071 to 2.320 ns               2.169 to 2.479 ns
 clk_core insertion, skew            2.474 ns, 0.482 ns              2.678 ns, 0.508 ns
 hclk insertion, skew                0.934 ns, 0.063 ns              1.036 ns, 0.145 ns
 static drop, VDD                    0.76 mV (0.063%)                0.68 mV (0.056%)
 load-stream pins, west edge         from y = 742.14 um              from y = 727.02 um, new order
 ==================================  ==============================  ==============================
-
-Release 1.2's signing run passed, and its release run is still to come.
 
 Views
 -----

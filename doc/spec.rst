@@ -729,31 +729,38 @@ would lower a resistance whose delay is already under 5 ps per branch, and
 raise the capacitance that every edge switches, so it does not pay for
 itself here.
 
-The estimate below comes from the tree stage, with the flow's wire model and
-the workload's activity from the sign-off power run of the first release,
-by ``make clock-tree-report``. The switched capacitance is counted at each
-net's own rate, so the gated branches, which hold 1,865 of the 2,976
-registers and are mostly stopped on the workload, add little. Internal
-power of the buffers and gates comes from their Liberty tables.
+The estimate below comes from ``make clock-tree-report`` on the tree
+stage's database of release 1.2's signing build, with the flow's wire model
+and the workload's activity from that build's sign-off power run. The
+switched capacitance is counted at each net's own rate, so the gated
+branches, which hold 2,878 of the 2,979 registers and are mostly stopped on
+the workload, add little. Internal power of the buffers and gates comes from
+their Liberty tables.
 
 ================================  =========  =========  =================
 Nets, by buffers from the pin     Pins, pF   Wire, pF   Switching, mW
 ================================  =========  =========  =================
-`clk_core`, 0 to 5                0.25       0.98       0.18
-`clk_core`, 6 to 9                1.75       3.46       0.33
-`clk_core`, 10 to 12              7.13       15.94      0.66
-`clk_core`, 13 and 14             3.63       3.19       1.02
-`hclk`, all                       0.76       0.84       0.05
+`clk_core`, 0 to 5                0.25       0.85       0.16
+`clk_core`, 6 to 9                1.03       2.37       0.45
+`clk_core`, 10 to 13              10.32      21.02      0.46
+`clk_core`, 14 to 17              1.90       4.24       0.32
+`hclk`, all                       0.77       0.86       0.04
 ================================  =========  =========  =================
 
-Most of the switching is on the free-running leaves. That is 2.2 mW of
-switching and 2.25 mW of internal power, 4.46 mW in all
-against 9.41 mW that sign-off measured for the first release's tree on the
-same activity (the same estimate gives 9.62 mW for that tree). The expected insertion at the slow
-corner is 2.01 to 2.45 ns at the `clk_core` registers and 2.18 to 2.49 ns
-at the macro clock pins, a skew of 0.47 ns, and 0.94 to 1.02 ns on `hclk`,
-against limits of 3.0 ns, 2.7 ns and 0.6 ns. The clock-pin edge is at most
-0.13 ns at the slow corner. The kit's fanout limit of 8 binds both trees.
+The tree holds 616 4x and 358 8x buffers (17,386 um2) and the 83 gates. Its
+estimate is 1.41 mW of switching and 1.89 mW of internal power, 3.30 mW in
+all, against 3.12 mW that sign-off measured on the routed design. The
+levels that hold most of the pins switch little, because most of their nets
+are behind gates. The expected insertion at the slow corner is 2.37 to 2.75 ns at the
+`clk_core` registers and 2.15 to 2.69 ns at the macro clock pins, and 0.94
+to 1.07 ns on `hclk`, against limits of 3.0 ns and 2.7 ns. The earliest
+macro clock pin stands 0.36 ns before the registers' mean (2.15 against
+2.51 ns), which makes the spread of `clk_core` 0.60 ns at this stage. The
+ECO delays that pin, as the timing closure section describes, and
+``make check-clocks`` measured a skew of 0.508 ns on the signed database,
+with sign-off's extraction, against the limit of 0.6 ns. The
+clock-pin edge is at most 0.13 ns at the slow corner. The kit's fanout limit
+of 8 binds both trees.
 
 Timing closure
 --------------
@@ -799,6 +806,11 @@ Scan ports are buffered after the chains are stitched.
 
 The last misses are mended by one ECO round on the routed database, timed on
 sign-off's extraction of that database. It repairs design rules, setup and
-hold, with the macro inputs first as above. Only new and resized cells are
-legalized, and only the nets on them are routed again. Its result is the
-design that is signed off.
+hold, with the macro inputs first as above. Before the repairs, a macro
+clock pin that the extracted tree puts more than 0.3 ns before the
+registers' mean arrival gets a 4x buffer in front of it, one at a time,
+because the builder's macro clusters can leave a single pin far ahead of
+every other sink. In release 1.2 that was the pin of ``u_occ_bank0``, which
+alone took the skew of `clk_core` past its limit. Only new and resized cells
+are legalized, and only the nets on them are routed again. Its result is
+the design that is signed off.

@@ -203,8 +203,52 @@ step, ran ``make signoff --record``::
    clock report: every check passed
 
 with 10.22 mW, setup +0.232 ns and hold +0.098 ns, and every own script
-passed. Its views are committed and ``runs/signoff.csv`` holds its figures.
-``signoff run --release`` was not run in this session.
+passed. Its views were committed with commit 38cdf60, which adds that ECO
+step to fbbc43d.
+
+Signing run
+-----------
+
+Two fresh clones of 38cdf60, each with an empty ``build/`` folder under
+/var/cache, built the flow on its 8 threads, the second starting 14 minutes
+after the first. The first ran ``make signoff SIGNOFF_ARGS=--record`` and
+the second ``make eco`` and ``make handoff``. Their tree, routed and ECO
+databases had the same checksums as each other and as the build above from
+fbbc43d with the ECO step, and their hand-off netlists, LEF, Liberty views,
+SDC files and pin order were equal byte for byte (the SPEF and GDS files
+differ only in their date). The built LEF and Liberty views equal the
+committed ones, so ``views/`` is unchanged. The first clone's run::
+
+   [INFO FLW-0966] delayed 1 early macro clock pins, registers' mean 2.413 ns
+   [INFO FLW-0955] delay cells at 7 SRAM inputs, 0 left to the stock hold repair
+   SIGNOFF PASS sls_engine: 31 passed; not applicable: frozen, levels, record
+   block model: every group within 0.20 ns of flat timing
+   PASS scan_chains (2979 registers in 8 chains)
+   xstate: PASS
+   clock report: every check passed
+   check_withdrawn: PASS
+
+The record check is not applicable in a run that writes the record. The
+figures that it wrote equal those already in ``runs/signoff.csv``, which is
+therefore unchanged. The release commit adds this record, the run table,
+the specification's tree estimate from this build and the README to
+38cdf60, and no input of the flow.
+
+=====================  ==========  =====================  ==========
+Stage                  Wall time   Stage                  Wall time
+=====================  ==========  =====================  ==========
+kit and synthesis      0:53        detailed routing       14:27
+floorplan              0:39        finish, base           2:21
+global placement       2:06        ECO and its            10:00
+                                   extraction
+detailed placement     0:28        finish, ECO            2:18
+clock tree             4:33        hand-off views         6:00
+global route           4:32        sign-off               31:30
+own scripts            5:00        in all                 84:19
+=====================  ==========  =====================  ==========
+
+The second clone's flow overlapped the first one's detailed routing and
+sign-off, so both read long. DRC, at 1,857 s, set the length of sign-off.
 
 Sign-off's equivalence proves 11,584 of 11,585 compare points and leaves one
 to 64 random runs of 20,000 cycles, with no difference:
@@ -242,9 +286,9 @@ Before and after
 ----------------
 
 =================================  ========================  ========================
-Figure                             Release 1.1               Release 1.2 (second run)
+Figure                             Release 1.1               Release 1.2
 =================================  ========================  ========================
-``power_mw``                       15.02 (goal 16.0)         10.21 (goal 13.5)
+``power_mw``                       15.02 (goal 16.0)         10.22 (goal 13.5)
 ``clock_power_mw``                 4.33 (goal 5.0)           3.12 (goal 4.5)
 ``sequential_power_mw``            4.98                      1.44
 Registers gated                    1,865 of 2,976            2,878 of 2,979
@@ -252,10 +296,10 @@ Clock gates                        42                        83
 Free registers, quiet              802 (3.07 mW)             53 (0.16 mW)
 Cells at synthesis                 18,287                    17,494
 Standard-cell area at synthesis    280,847 um2               275,071 um2
-Cell area, signed database         396,753 um2               393,993 um2
+Cell area, signed database         396,753 um2               394,002 um2
 Clock buffers                      505 4x, 278 8x            616 4x, 358 8x, no 16x
 Setup WNS, func slow               +0.246 ns                 +0.232 ns
-Hold WNS, fast, both modes         +0.105 ns                 +0.095 ns
+Hold WNS, fast, both modes         +0.105 ns                 +0.098 ns
 clk_core insertion, skew           2.474 ns, 0.482 ns        2.678 ns, 0.508 ns (ECO)
 hclk insertion, skew               0.934 ns, 0.063 ns        1.036 ns, 0.145 ns
 Static IR drop, VDD                0.063% (0.76 mV)          0.056% (0.68 mV)
@@ -273,13 +317,10 @@ the typical corner.
 Not run or not met
 ------------------
 
-``signoff run --release`` was not run, and the late list-manager leaf
-(2.678 ns) is left as built. The hand-off views in
-``views/`` are those of the second run's database, and the integration
-notes give its figures where they changed. Sign-off still counts mutant 3
-as a survivor, which ``make proofs`` shows equivalent under the
-specification's bound on break scores. The readout bench is an extra
-bench, so a release run sees 27 of 30 and 16 of 20 (bars 85% and 70%). A
-second build from an empty folder at fbbc43d ran the flow and the hand-off
-views, but its databases were not compared with the first, and no sign-off
-was run on it.
+``signoff run --release`` runs at the commit that adds this record, and
+its verdict is recorded after it. The late list-manager leaf (2.678 ns) is
+left as built. Sign-off still counts mutant 3 as a survivor, which ``make
+proofs`` shows equivalent under the specification's bound on break scores.
+The readout bench is an extra bench, so a release run sees 27 of 30 and 16
+of 20 (bars 85% and 70%). The second clone ran no sign-off of its own
+before the release commit.

@@ -49,3 +49,4 @@ gate-trial2,4_cts,0.21,0.000,0.10,not run,not run,not measured,"gates at their r
 release-1.2-a,6_final,0.293,0.000,0.100,0,0,393670,"signing run from an empty build at 4835625 (gated RTL): sign-off failed electrical, fanout 9 on four gated-branch roots that leaf splits had given an extra load, and the late-walk fault patch no longer applied; power 10.22 mW, clock 3.13 mW"
 release-1.2-b,6_final,0.232,0.000,0.095,0,0,393993,"make signoff --record at fbbc43d, flow rebuilt from the tree stage: SIGNOFF PASS (31 passed), power 10.21 mW, clock 3.12 mW, 53 quiet free registers; own scripts pass but check-clocks (clk_core skew 0.647 ns against 0.60)"
 release-1.2-c,6_final,0.232,0.000,0.098,0,0,394002,"empty build at fbbc43d with the ECO delay of the early macro clock pin: make signoff --record SIGNOFF PASS (31 passed), every own script passed, clk_core skew 0.508 ns, power 10.22 mW, clock 3.12 mW"
+release-1.2-sign,6_final,0.232,0.000,0.098,0,0,394002,"fresh clone of 38cdf60, empty build: make signoff --record SIGNOFF PASS (31 passed), every own script passed, power 10.22 mW, clock 3.12 mW, skew 0.508 ns; second clone built equal databases and views; 84 minutes in all"
