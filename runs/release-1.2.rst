@@ -250,6 +250,34 @@ own scripts            5:00        in all                 84:19
 The second clone's flow overlapped the first one's detailed routing and
 sign-off, so both read long. DRC, at 1,857 s, set the length of sign-off.
 
+Release run
+-----------
+
+Release 1.2 is commit 5325d34, which adds to 38cdf60 only this record, the
+run table, the specification's tree estimate, the integration notes and
+the README. Both clones were moved to it. The first ran ``signoff run
+signoff/sls_engine.toml --release`` with no pending list, in 18 minutes on
+7 cores. The second ran a plain ``make signoff`` with 7 cores for sign-off:
+the flow and the views were up to date, so it ran the whole sign-off, with
+the record check against the committed figures, and every own script. The
+verdicts::
+
+   --release:     SIGNOFF PASS sls_engine: 32 passed; not applicable: frozen, levels
+   make signoff:  SIGNOFF PASS sls_engine: 32 passed; not applicable: frozen, levels
+   block model: every group within 0.20 ns of flat timing
+   clock report: every check passed
+   check_withdrawn: PASS
+
+In both runs the rebuilt check held the committed views equal to the built
+ones and the record check held all 21 figures to ``runs/signoff.csv``. The
+release run counts mutants by the locked bench alone and draws the control
+set again, with 27 of 30 caught (90%) and 18 of 20 (90%, two more proved
+equivalent and two set aside), against bars of 85% and 70%. The signing
+run's own-bench figures were 90% and 80%. It leaves out the kit's extra DRC
+rules and the density check for a design of over 10,000 cells, and DRC and
+LVS take the four SRAM macros as the kit's black boxes, as in the releases
+before.
+
 Sign-off's equivalence proves 11,584 of 11,585 compare points and leaves one
 to 64 random runs of 20,000 cycles, with no difference:
 ``u_search.u_list.wait_word[0][0]``. Its next state holds inside the list
@@ -317,10 +345,10 @@ the typical corner.
 Not run or not met
 ------------------
 
-``signoff run --release`` runs at the commit that adds this record, and
-its verdict is recorded after it. The late list-manager leaf (2.678 ns) is
-left as built. Sign-off still counts mutant 3 as a survivor, which ``make
-proofs`` shows equivalent under the specification's bound on break scores.
-The readout bench is an extra bench, so a release run sees 27 of 30 and 16
-of 20 (bars 85% and 70%). The second clone ran no sign-off of its own
-before the release commit.
+The late list-manager leaf (2.678 ns) is left as built. Sign-off still
+counts mutant 3 as a survivor, which ``make proofs`` shows equivalent under
+the specification's bound on break scores, and that bound is assumed there,
+not proved. The readout and rule benches are extra benches, so the release
+run leaves survivors 3, 11 and 14 of all logic and 91 and 100 of the
+control logic, which those benches catch or ``make proofs`` proves. Equivalence leaves one compare point to random
+cycles, as above.
