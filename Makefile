@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/sls_engine.toml
 
-.PHONY: all cases model bench mutants proofs check signoff signoff-early ci clean
+.PHONY: all cases model bench mutants proofs check check-function signoff signoff-early ci clean
 
 all: final
 
@@ -30,10 +30,10 @@ include tests/checks.mk
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-# the landing check: function with mutants and coverage, then the flow through global placement
+# The landing check: function with mutants and coverage, then the flow through
+# global placement. The proofs run on one core beside the function checks.
 check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check-function
-	$(MAKE) --no-print-directory proofs
+	$(MAKE) --no-print-directory -j 2 --output-sync=target check-function proofs
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory check-outline-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/check-early
@@ -53,6 +53,9 @@ signoff: $(SIGNED_GDS)
 	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(SIGNED_RESULTS)/6_final.odb \
 	    CLOCK_SPEF=$(CURDIR)/build/signoff/sls_engine/parasitics/slow_1p08V_125C.spef
 	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(SIGNED_RESULTS)/6_final.v --gds $(SIGNED_GDS)
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check-function
 
 ci:
 	.ci/run

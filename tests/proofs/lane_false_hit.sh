@@ -1,17 +1,7 @@
 #!/bin/bash
 set -euo pipefail
-work=build/proofs/lane_false_hit
-kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-mkdir -p "$work"
-rm -f "$work"/*.log "$work"/*.il
-failures=0
-
-fail() {
-    echo "lane_false_hit: FAIL, $1" | tee -a "$work/summary.log"
-    failures=$((failures + 1))
-}
+name=lane_false_hit
+source tests/proofs/common.sh
 
 # the model as specified, and the two controls
 for variant in spec any_count no_compare; do
@@ -68,7 +58,4 @@ if [ "$status" -ne 2 ] || ! grep -q 'failed assertion lane_false_hit_check.remov
     fail "the control without lane T's compare did not fail on removed (status $status)"
 fi
 
-if [ "$failures" -ne 0 ]; then
-    exit 1
-fi
-echo "lane_false_hit: PASS in ${SECONDS} s" | tee -a "$work/summary.log"
+finish
