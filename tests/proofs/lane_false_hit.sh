@@ -17,15 +17,30 @@ if [ "$failures" -ne 0 ]; then
 fi
 grep '^PROOF' "$work/model_spec.out" | tee -a "$work/summary.log"
 
+declare -A task_pid
+
+start_task() {
+    local task=$1
+    (cd tests/proofs && timeout 600 sby -f -d "../../$work/$task" lane_false_hit.sby "$task") \
+        > "$work/sby_$task.log" 2>&1 &
+    task_pid[$task]=$!
+}
+
+# one task's verdict lines in the summary, its sby status returned
 run_task() {
     local task=$1
     local status=0
-    (cd tests/proofs && timeout 600 sby -f -d "../../$work/$task" lane_false_hit.sby "$task") \
-        > "$work/sby_$task.log" 2>&1 || status=$?
+    wait "${task_pid[$task]}" || status=$?
     grep 'summary: \|DONE' "$work/sby_$task.log" | grep -v 'Elapsed process\|trace:' \
         | sed "s/^SBY .*\] /$task: /" | tee -a "$work/summary.log"
     return $status
 }
+
+# The four tasks are independent, so they run side by side: the proof alone
+# takes about five minutes.
+for task in prove cover any_count no_compare; do
+    start_task "$task"
+done
 
 # the mutant needs lane F's A stage to meet a move of its own clause
 status=0
