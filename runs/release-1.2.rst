@@ -342,6 +342,23 @@ The CI time of release 1.2 was measured at 4835625 while a signing run used
 8 of the 15 cores, so it reads high. Power is sign-off's on the workload at
 the typical corner.
 
+After the release
+-----------------
+
+Two changes after 5325d34 touch only the tests. The proof scripts share
+their setup, verdict and failure steps (``tests/proofs/common.sh``), and a
+control whose expected failure was turned into an expected pass still
+failed the script. On an idle machine the lane proof alone took 479 s, of
+which the k-induction task took 281 s and the control without lane T's
+compare 160 s, against 227 s for all three proofs in the earlier
+measurement; the cause of that difference was not looked into. Its four
+tasks now run side by side (374 s), and ``make check`` runs the proofs
+beside the function checks. ``.ci/run`` in a fresh clone with an empty HOME
+took 757 s with the first change and 760 s with both, at 58fabc9, against
+1,000 s measured at 4835625 beside a signing run. Contention moved the
+function checks from 424 s to 510 s, so the second change shortened the
+proofs but not CI.
+
 Not run or not met
 ------------------
 

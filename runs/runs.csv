@@ -51,3 +51,4 @@ release-1.2-b,6_final,0.232,0.000,0.095,0,0,393993,"make signoff --record at fbb
 release-1.2-c,6_final,0.232,0.000,0.098,0,0,394002,"empty build at fbbc43d with the ECO delay of the early macro clock pin: make signoff --record SIGNOFF PASS (31 passed), every own script passed, clk_core skew 0.508 ns, power 10.22 mW, clock 3.12 mW"
 release-1.2-sign,6_final,0.232,0.000,0.098,0,0,394002,"fresh clone of 38cdf60, empty build: make signoff --record SIGNOFF PASS (31 passed), every own script passed, power 10.22 mW, clock 3.12 mW, skew 0.508 ns; second clone built equal databases and views; 84 minutes in all"
 release-1.2,6_final,0.232,0.000,0.098,0,0,394002,"release commit 5325d34: signoff run --release SIGNOFF PASS (32 passed, nothing pending, record check held 21 figures) in 18 min; second clone make signoff SIGNOFF PASS (32 passed) with every own script"
+ci-58fabc9,check,,,,,,,"fresh clone, empty HOME and build, idle machine: .ci/run passed in 760 s, proofs beside the function checks (757 s at the commit before, lane proof tasks in sequence)"
