@@ -116,3 +116,43 @@ leaves out the              left out the 8x buffer behind each gate and     wire
 branch buffer               its wire, about 120 fJ in each open cycle.      groups pay.
 ================  ========  ==============================================  ==============================================  ===================================
 
+
+Review of the target end
+------------------------
+
+Release 1.3 adds the `TARGET` register and the run end at a target best
+count. The change (the specification's Run, Pipeline and fixed latencies and
+Clock gates sections, the Interface document and the RTL and model patch) was
+reviewed against the requirements by a reader who had no part in it. The
+reader built the patched and the release 1.2 RTL with the kit's SRAM and cell
+models and drove both from the ports on the workload, the small and the
+largest cases. Areas worked through with no fault shown: every decision of
+those runs at the same cycle and state in both designs with `TARGET` at 0,
+targets from 4095 down to one below the reachable minimum against the model,
+the count test one cycle ahead of the decision, `TARGET` written while busy,
+right after START and right before it, the crossing of `TARGET` with START and
+either reset, the new registers' resets, gates and scan enables, and the
+added loads on the new paths.
+
+================  ========  ==============================================  ==============================================  ===================================
+Finding           Severity  Failing case                                    Fix                                             Covered by
+================  ========  ==============================================  ==============================================  ===================================
+T1 no run with    high      The locked bench never writes 0x044, so every   A bench of its own for the target end, with     target bench ``test=target``;
+a target above              run leaves the core's copy at 0. The target     expected readouts from the model, on the        fault
+zero                        end and its precedence over the budget would    outcomes of the Interface document.             ``target_budget_precedence``
+                            pass untested.
+T2 stop beside    low       With `TARGET` at 100 the end is decided at      The rows say bit 5 if the core has seen the     target bench, STOP swept over the
+the target end              core cycle 14,386. A STOP or ``hresetn`` at     stop by the deciding cycle, else bit 6, with    last 100 cycles of a run
+                            14,385 still gives bit 6 and one at 14,383      the same flip count either way.
+                            bit 5, while the Interface document said bit 5
+                            in both cases.
+T3 ``rst_core_n`` low       After ``rst_core_n`` alone `TARGET` still       The row says that `TARGET` keeps its value      target bench, ``rst_core_n`` in
+and `TARGET`                reads 100 and the next START copies it, while   and the next START copies it again.             mid-run, then a run to the target
+                            the Interface document said the copy reads 0.
+================  ========  ==============================================  ==============================================  ===================================
+
+The reviewer also expected the core's copy to need two more clock buffers
+under ``u_search.u_ctrl.u_config_gate``. The branch's eight leaf buffers held
+six registers each, so the twelve new registers joined them within the fanout
+limit of 8. Setup and hold on the new paths in the routed layout are given in
+the record of the ECO.

@@ -169,13 +169,21 @@ Offset     Name         Access  Domain         Contents
 0x02C      ``LATENCY``  RO      ``clk_core``   [7:0] longest pick, [15:8] longest decision to write
 0x030      ``LOAD``     RO      ``clk_core``   [5:0] errors of the last image, bit 8 loaded
 0x034      ``SIZE``     RO      ``clk_core``   [9:0] V, [27:16] C of the loaded problem
+0x044      ``TARGET``   RW      ``hclk``       [11:0] target unsatisfied count, reset value 0
 0x100+4w   ``BESTA``    RO      ``clk_core``   word ``w`` (0 to 15) of the best assignment
 0x200+4w   ``CURA``     RO      ``clk_core``   word ``w`` (0 to 15) of the current assignment
 =========  ===========  ======  =============  ==============================================================
 
 Bit ``b`` of assignment word ``w`` is variable ``32w + b``. Every other offset
 gives ERROR, as does a write to a read-only register. The `LOAD` error bits
-are, from bit 0, header, short, long, length, range and repeat.
+are, from bit 0, header, short, long, length, range and repeat. Bits 31 to 12
+of `TARGET` read as 0 and are ignored on a write.
+
+`TARGET` and `STATUS` bit 6 were added in release 1.3. `TARGET` takes the
+first free word above 0x040 rather than the gap at 0x01C, so that every offset
+up to 0x040 answers exactly as in release 1.2, where 0x01C, 0x038, 0x03C and
+0x040 give ERROR. A host written for release 1.2 leaves `TARGET` at its reset
+value of 0, and the engine then behaves as release 1.2 in every cycle.
 
 `STATUS` bits:
 
@@ -188,24 +196,44 @@ Bit    Name            Meaning
 3      ``solved``      the last run ended with no unsatisfied clause
 4      ``spent``       the last run ended on its flip budget
 5      ``stopped``     the last run ended on STOP or on ``hresetn``
+6      ``target``      the last run ended because the best unsatisfied count
+                       reached `TARGET`, with unsatisfied clauses left
 =====  ==============  ======================================================
 
-Bits 1 to 5 come from `clk_core` through the readout handshake, so a
-`STATUS` read has wait states.
+Bits 1 to 6 come from `clk_core` through the readout handshake, so a
+`STATUS` read has wait states. At most one of bits 3 to 6 is set, and all
+four are 0 from the cycle in which the core takes START until the run ends.
 
 Commands and the busy bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write of 1 to START begins a run on the loaded problem with the current
-`SEED`, `NOISE` and `BUDGET`. STOP ends a run at the end of the current flip.
-A START with no problem loaded ends at once with none of bits 3 to 5 set.
+`SEED`, `NOISE`, `BUDGET` and `TARGET`, which the core copies when it takes
+the START. STOP ends a run at the end of the current flip. A START with no
+problem loaded ends at once with none of bits 3 to 6 set.
+
+A run ends at the first of these events, each checked at the end of
+initialization and at the end of every flip, after the count and the best
+count have been updated.
+
+* A stop has been requested, by STOP or by ``hresetn``. Bit 5 is set.
+* The unsatisfied count is 0. Bit 3 is set.
+* The best unsatisfied count is at or below the copy of `TARGET`. Bit 6 is
+  set. Since the run has not ended before, every earlier count was above
+  the target, so the best count equals the current count at that point.
+* The flip count has reached the copy of `BUDGET`. Bit 4 is set.
+
+Where several hold at the same point, the first in the list sets its bit and
+no other. With `TARGET` at 0 the third event cannot occur without the second,
+so bit 6 is never set. The interrupt is raised for every end of a run,
+whatever bit it sets.
 
 The bus side keeps a busy bit. START sets it, and so does either reset
 (its reset value is 1). It clears only when the core sends a completion
 toggle, which the core sends when the run that the START began has ended, or,
 after either reset, once the core is out of reset and stopped. While the busy
-bit is set, writes of START, `SEED`, `NOISE` and `BUDGET` complete with ERROR
-and change nothing. A STOP write is always accepted. The host polls `STATUS`
+bit is set, writes of START, `SEED`, `NOISE`, `BUDGET` and `TARGET` complete
+with ERROR and change nothing. A STOP write is always accepted. The host polls `STATUS`
 bit 0, or enables the interrupt, and waits for it to clear.
 
 The interrupt pending bit is set when the busy bit clears after a START.
@@ -218,6 +246,25 @@ Requests that meet
 Case                                               Outcome
 =================================================  ==============================================
 START or configuration write while busy            ERROR, no change
+`TARGET` write during a run                        ERROR, no change; the run keeps the copy taken
+                                                   at its START
+`TARGET` write whose address phase falls in the    ERROR, no change, because the START's wait
+data phase of a START                              state sets the busy bit before the write's
+                                                   data phase
+`TARGET` at or above the count after               the run ends after initialization with 0 flips,
+initialization                                     bit 6 set, or bit 3 if the count is 0
+target end and the budget at one flip              bit 6 (or bit 3 if the count is 0)
+target end and STOP in the same flip               bit 5 if the core has seen the stop by the
+                                                   cycle that decides the end, else bit 6;
+                                                   `FLIPS`, `UNSAT` and `BEST` are those of the
+                                                   target end either way
+target end and ``hresetn`` in the same flip        as for STOP; no interrupt, because the reset
+                                                   clears the pending bit and the record of the
+                                                   START; `TARGET` reads 0 after the reset, and
+                                                   the next START copies that 0
+target end and ``rst_core_n``                      the run is lost as for any ``rst_core_n``;
+                                                   bits 3 to 6 read 0; `TARGET` keeps its value
+                                                   and the next START copies it again
 STOP while idle                                    OKAY, no effect
 STOP and the end of the run in the same cycle      the run ends once, with the reason that the
                                                    core records first, stop taking precedence

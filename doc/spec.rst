@@ -117,12 +117,19 @@ A run begins on START, with the problem loaded, and takes these steps.
    incremented. The clause state is written.
 4. The best assignment is set to the current one and the best count to the
    unsatisfied count. The flip count is set to 0.
-5. While the unsatisfied count is not 0, the flip count is below `BUDGET` and
-   no stop has been requested, one flip is made (next section). A budget of 0
-   makes no flip.
+5. While the unsatisfied count is above `TARGET`, the flip count is below
+   `BUDGET` and no stop has been requested, one flip is made (next section).
+   A budget of 0 makes no flip, and neither does a target at or above the
+   count after step 3.
 
-The run then ends. `STATUS` records solved (count 0), spent (budget reached)
-or stopped, checked in that order of precedence: stopped, solved, spent.
+The run then ends. `STATUS` records stopped, solved (count 0), target (count
+at or below `TARGET`, and not 0) or spent (budget reached), checked in that
+order of precedence. `SEED`, `NOISE`, `BUDGET` and `TARGET` are the core's
+copies taken at START. The count falls below every earlier count of the run
+at the point where the target ends it, so the best count then equals the
+count, and the test on the count is the test on the best count that the
+Interface document states. With `TARGET` at 0 the test is the test for a
+count of 0, so the run is the same, cycle for cycle, as in release 1.2.
 
 Flip
 ----
@@ -240,6 +247,19 @@ The next pick starts once every write of the walk has issued, including the
 break score of ``v``, the unsatisfied-list writes and the position writes of
 moved clauses. Its reads therefore see the final list and scores.
 
+The end of a run is decided in the cycle that would start the next P0, from
+two tests registered a cycle or two before it. The budget test compares the
+flip count one ahead with the copy of `BUDGET` two cycles before. The count
+test compares the unsatisfied count with the copy of `TARGET` one cycle
+before. Release 1.2 already took its test for zero
+one cycle early, since the count is final at least a cycle before the
+decision, and an assertion in the RTL checks at every decision that both
+registered tests equal the tests on the current values. The 12-bit
+comparison with the target therefore takes the place of the 12-bit test for
+zero in the same register-to-register path, a full `clk_core` cycle from the
+count register to the test register, and no stage of the pick or the walk
+changes length.
+
 A lane reads the next occurrence word of its list while it consumes the
 current one, and reads no word past the one that holds its list's last entry.
 It therefore issues one entry in every cycle, across word boundaries too,
@@ -326,7 +346,8 @@ START, STOP            toggle through `sync_pulse`
 readout request        toggle through `sync_pulse`   address held stable until the acknowledge
 readout acknowledge    toggle through `sync_pulse`   holding register captured by ``hclk`` after it
 completion             toggle through `sync_pulse`   clears the busy bit
-SEED, NOISE, BUDGET    qualified                     sampled one cycle after the synchronized START
+SEED, NOISE, BUDGET,   qualified                     sampled one cycle after the synchronized START
+TARGET
 holding register       qualified                     captured one cycle after the synchronized acknowledge
 other domain's reset   `sync_2ff`, both edges        used as a synchronous clear
 =====================  ============================  ======================================================
@@ -437,6 +458,7 @@ Gate                                    Domain  Enable                          
 ``u_ahb.u_seed_gate``                   `hclk`  completed write of `SEED`                   `SEED`
 ``u_ahb.u_noise_gate``                  `hclk`  completed write of `NOISE`                  `NOISE`
 ``u_ahb.u_budget_gate``                 `hclk`  completed write of `BUDGET`                 `BUDGET`
+``u_ahb.u_target_gate``                 `hclk`  completed write of `TARGET`                 `TARGET`
 ``u_ahb.u_readout_gate``                `hclk`  acknowledge of a waiting readout            readout data
 ``u_ahb.u_request_gate``                `hclk`  readout request issued                      readout select
 ``u_ahb.u_state_gate``                  `hclk`  a transfer, a phase other than the first,   bus phase, control registers, command
@@ -452,7 +474,8 @@ Gate                                    Domain  Enable                          
 ``u_loader.u_index_gate``               core    a beat taken outside a discarded section    beat index
 ``u_loader.u_process_gate``             core    any beat taken                              beat being checked and written
 ``u_loader.u_error_gate``               core    a beat checked while no error is flagged    error flags
-``u_search.u_ctrl.u_config_gate``       core    START taken while idle                      core's copy of budget and noise
+``u_search.u_ctrl.u_config_gate``       core    START taken while idle                      core's copy of budget, noise and
+                                                                                            target
 ``u_search.u_ctrl.u_flips_gate``        core    START taken or a flip decision              flip count, run status
 ``u_search.u_ctrl.u_ahead_gate``        core    flip count loaded in the cycle before       flip count ahead
 ``u_search.u_ctrl.u_state_gate``        core    a change of engine state                    engine state
@@ -498,15 +521,17 @@ break unit ``u_a_gate``, ``u_b_gate``   core    break read issued on that port  
                                                 selection
 ======================================  ======  ==========================================  ======================================
 
-Each lane and each break unit has its own gates, so the design holds 83
-gates, 77 on `clk_core` and six on `hclk`. Core stands for `clk_core`.
+Each lane and each break unit has its own gates, so the design holds 84
+gates, 77 on `clk_core` and seven on `hclk` (83 and six in release 1.2,
+which lacks `TARGET`). Core stands for `clk_core`.
 "Wider" marks an enable that covers more cycles than the loads of its
 registers.
 
 Registers on free clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Of the 2,979 registers, 101 stay on the free clocks, for these reasons.
+Of the 3,004 registers (2,979 in release 1.2), 101 stay on the free clocks,
+for these reasons.
 
 ================================================  ====  ==========================================================
 Registers                                         Bits  Reason
@@ -814,3 +839,88 @@ every other sink. In release 1.2 that was the pin of ``u_occ_bank0``, which
 alone took the skew of `clk_core` past its limit. Only new and resized cells
 are legalized, and only the nets on them are routed again. Its result is
 the design that is signed off.
+
+ECO of release 1.3
+------------------
+
+Release 1.3 adds the target end as an ECO on release 1.2's signed database.
+The RTL and model change is the patch ``eco/target.patch``, which the build
+applies to a copy of ``rtl/`` and ``model/``, so that ``rtl/`` and the flow
+still rebuild release 1.2. The patched copy is synthesized with release
+1.2's settings as flow variant ``target``.
+
+Netlist difference
+~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, and ABC maps unchanged logic anew in
+each synthesis, so the two netlists are compared by function.
+``eco/difference.py`` takes every register, clock-gate and macro input and
+every output port of the new netlist as an endpoint, with registers, macros
+and ports as the leaves of its cone. An endpoint whose cone has the same
+structure in both netlists is unchanged. The others are simulated on 1,024
+random words and, where the words agree, proved equal or not by z3. A new
+gate whose function an old net already carries, where the routed database
+still holds that net under its synthesized name, is replaced by that net
+(again proved).
+
+==========================================  =====================================================
+Item                                        Count
+==========================================  =====================================================
+endpoints compared                          9,548
+endpoints of different structure           2,042, of which 2,026 proved equal
+endpoints of the old logic that change      18: ``ahb_rdata[11:0]``, ``ahb_readyout``,
+                                            ``ahb_resp``, and the D inputs of ``u_ahb.phase[2]``,
+                                            ``u_bridge.holding_data[6]``,
+                                            ``u_search.u_ctrl.spent`` and ``unsat_left``
+new registers and gates                     26: ``u_ahb.target[11:0]``,
+                                            ``u_search.u_ctrl.target[11:0]``,
+                                            ``u_search.u_ctrl.target_reached`` and
+                                            ``u_ahb.u_target_gate``
+gates copied from the new netlist           167
+old nets that stand in for new gates        58
+cells of the old logic left without load    59, removed
+==========================================  =====================================================
+
+The first twelve endpoints take `TARGET` into the read multiplexer, the next
+three follow the decode of 0x044 (a write to it is no longer an error), and
+the last three are the status bit, the spent bit and the count test.
+
+Edit of the signed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/target_netlist.tcl`` reads the signed database with its plain fill
+removed and the decap kept, and starts an incremental global route. It
+creates the new cells, registers as their scan twins, and connects them. A
+reference to an existing net joins the nearest net of its buffer tree with
+room under the fanout limit of 8. A new register on an existing clock joins
+the nearest leaf of its gate's branch with room and is placed among that
+leaf's registers, so that its clock pin adds no long wire to the leaf. The
+other new cells are placed at the mean of the pins that they connect to.
+The changed endpoints are then connected to the new logic, ahead of any
+hold or delay cell that serves them alone, and cells left without load are
+removed until none remains.
+
+Each new scan register joins the shortest chain of its clock, ahead of the
+nearest register of that chain, so the seven `clk_core` chains stay within
+one register of each other (404 or 405) and the `hclk` chain grows to 172.
+A net past the fanout limit hands its new loads, with the nearest old loads
+that it takes, to buffers of at most seven loads. The new gate drives its
+twelve registers through two such leaf buffers, the only clock-tree cells
+that the change adds besides the gate. Every cell that existed keeps its
+place, the new ones are legalized into free sites beside their logic, and
+only nets on new cells or nets that lost a pin lose their wires.
+``eco/target_route.tcl`` then routes them, repairs antennas and restores the
+fill. The flow's ECO round (Timing closure) follows on sign-off's own
+extraction of the edited database, as variant ``target_eco``.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The difference gives 193 new cells. The fanout limit was estimated to add
+about 20 buffers, and the repair round on the extracted design up to 30
+cells (release 1.2's round added 72 to a design that had not been repaired on
+its extraction before). The goals of the ECO's sign-off configuration are
+therefore at most 250 cells added and 70 removed. About 400 nets lose their
+wires in the edit, and the detailed router rewires about as many neighbours
+again, which the first trial measured at 833, so the goal for rerouted nets
+is 1,000.

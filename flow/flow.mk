@@ -65,12 +65,19 @@ $(SYNTH_ODB): $(KIT_STAMP) $(DIGESTS)/synth.sha256
 
 $(OUTLINE): $(SYNTH_ODB) $(DIGESTS)/floorplan.sha256
 	$(MAKE) --no-print-directory check-outline
+	touch $@
 
 # the fixed outline against the synthesized netlist at 52% starting utilization,
 # and a core 40 um narrower that must fail
 .PHONY: check-outline check-outline-selftest
+# The check rewrites the starting area, which the floorplan reads. An
+# unchanged file keeps its date, so that a check after the build starts no
+# new floorplan.
 check-outline:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=check_outline
+	if [ -f $(OUTLINE) ]; then cp -p $(OUTLINE) $(OUTLINE).kept; fi
+	status=0; $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=check_outline || status=$$?; \
+	if cmp -s $(OUTLINE) $(OUTLINE).kept; then mv $(OUTLINE).kept $(OUTLINE); else rm -f $(OUTLINE).kept; fi; \
+	exit $$status
 
 check-outline-selftest: $(SYNTH_ODB)
 	! $(MAKE) --no-print-directory check-outline CORE_AREA="20.160 22.680 2645.280 1689.660"

@@ -1,7 +1,9 @@
 # Sourced by each proof script, which sets name first.
-work=build/proofs/$name
+# PROOF_DESIGN names another design file, such as the patched copy's
+design=${PROOF_DESIGN:-design.json}
+work=build/${PROOF_WORK:-proofs}/$name
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["files"]))')
 failures=0
 
 mkdir -p "$work"
