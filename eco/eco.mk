@@ -144,3 +144,10 @@ $(TARGET_ECO)/frozen.toml: $(TARGET_RESULTS)/5_1_grt.odb eco/frozen_table.py
 	cmp $@ $(TARGET_FROZEN) || (echo "$(TARGET_FROZEN) is out of date: make target-frozen"; exit 1)
 
 target: $(TARGET_ECO)/frozen.toml
+
+# the ECO database's signal layers with the new cells marked
+.PHONY: target-picture
+target-picture:
+	test -f $(TARGET_ECO_RESULTS)/6_final.gds
+	klayout -zz -r eco/layout_picture.py -rd gds=$(TARGET_ECO_RESULTS)/6_final.gds \
+	    -rd changes=$(TARGET_ECO)/changes.txt -rd out=doc/layout_target.png -rd width=1000

@@ -7,8 +7,10 @@ HEADER = """# Written by eco/frozen_table.py from the changes that eco/target_ne
 # reports. The target ECO starts from release 1.2's signed database and keeps
 # its ports, pins, pin order, outline, placement and clock tree. The
 # exceptions are the cells of the old logic that the change removes, the new
-# registers with the new clock gate, and the two leaf buffers under that gate,
-# which its twelve registers need within the fanout limit of 8.
+# registers with the new clock gate, and the leaf buffers that the new
+# registers need: two under the new gate, whose twelve registers exceed the
+# fanout limit of 8, and one for registers that found no free site beside
+# their leaf.
 """
 
 
@@ -44,7 +46,7 @@ def main():
             handle.write('    "%s",\n' % name.replace("\\", "\\\\").replace('"', '\\"'))
         handle.write("]\n")
         handle.write('reason = "%d cells of the old logic removed by the change; %d new registers and the new clock '
-                     'gate; %d leaf buffers under that gate"\n' % (len(removed), len(registers) - 1, len(clock)))
+                     'gate; %d leaf buffers for the new registers"\n' % (len(removed), len(registers) - 1, len(clock)))
     print("frozen table: %d removed, %d registers and gates, %d clock buffers" % (len(removed), len(registers), len(clock)))
     return 0
 

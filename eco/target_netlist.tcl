@@ -124,7 +124,9 @@ proc ::driver_location {net} {
 
 # The nets below a net through buffers and delay cells, which all carry its
 # value. A load joins the nearest of them that has room under the fanout
-# limit, a clock load only a net that already drives sinks. A port's own net
+# limit, a clock load only a net that already drives sinks of its kind: a
+# clock gate joins the other gates high in the tree, and a register the
+# leaves. A port's own net
 # is passed over where the tree has others, so that a new register behind an
 # input port gets the hold delay that the port's other registers have.
 proc ::tree_nets {net} {
@@ -141,7 +143,11 @@ proc ::tree_nets {net} {
     return $nets
 }
 
-proc ::nearest_net {net x y clock} {
+proc ::is_gate {inst} {
+    return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+
+proc ::nearest_net {net x y clock {sink ""}} {
     set best ""
     set best_distance 1e30
     set candidates [::tree_nets $net]
@@ -155,11 +161,13 @@ proc ::nearest_net {net x y clock} {
         if {$clock} {
             set sinks 0
             foreach iterm [$candidate getITerms] {
-                if {![$iterm isOutputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set inst [$iterm getInst]
+                if {![$iterm isOutputSignal] && ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+                        && ($sink eq "" || [::is_gate $inst] == [::is_gate $sink])} {
                     incr sinks
                 }
             }
-            if {$sinks == 0 && [llength [::tree_nets $candidate]] > 1} {
+            if {$sinks == 0} {
                 continue
             }
         }
@@ -228,9 +236,22 @@ for {set round 0} {$round < 6} {incr round} {
         }
     }
 }
-# A new register on an existing clock joins the nearest leaf with room and
-# stands beside that leaf's registers, so that its clock pin adds no long wire
-# to the leaf.
+# A new register on an existing clock joins a leaf of its gate's branch with
+# room, the one whose clock pins see the fastest edge among those within
+# 400 um, and stands beside that leaf's registers, so that its clock pin adds
+# no long wire. The ECO round later buffers any leaf whose edge at a clock pin
+# is slower than 0.15 ns, which would add a clock-tree cell.
+proc ::leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        }
+    }
+    return $worst
+}
+
 set clocked {}
 foreach entry $pending {
     lassign $entry inst pin reference
@@ -238,9 +259,26 @@ foreach entry $pending {
         continue
     }
     lassign [dict get $place [$inst getName]] x y
-    set leaf [::nearest_net [::reference_net $reference] $x $y 1]
+    set leaf [::nearest_net [::reference_net $reference] $x $y 1 $inst]
     if {$leaf eq ""} {
         utl::error FLW 982 "[$inst getName]: no clock leaf has room"
+    }
+    estimate_parasitics -placement
+    set best_slew [::leaf_slew $leaf]
+    foreach candidate [::tree_nets [::reference_net $reference]] {
+        if {$candidate eq $leaf || [::loads_of $candidate] >= $max_fanout
+                || [::nearest_net $candidate $x $y 1 $inst] ne $candidate} {
+            continue
+        }
+        lassign [::driver_location $candidate] cx cy
+        if {abs($cx - $x) + abs($cy - $y) > 400 * $dbu} {
+            continue
+        }
+        set slew [::leaf_slew $candidate]
+        if {$slew < $best_slew} {
+            set leaf $candidate
+            set best_slew $slew
+        }
     }
     set sum_x 0.0
     set sum_y 0.0
@@ -459,6 +497,9 @@ proc ::split_net {net loads cell} {
     }
 }
 
+# The edits since the last wire estimate went behind the estimator's back,
+# which insert_buffer refuses (EST-0104).
+estimate_parasitics -placement
 set fanout_buffers 0
 set clock_buffers {}
 set crowded {}
@@ -518,7 +559,10 @@ foreach net $crowded {
 }
 utl::info FLW 981 "[llength $crowded] nets past the fanout limit, $fanout_buffers buffers"
 
-# legal sites beside those places, every other cell locked
+# Legal sites beside those places, every other cell locked. The registers
+# on existing clock leaves take their sites first, because free sites are few
+# beside the leaves, which the decap cells share, and a register pushed away
+# from its leaf slows the leaf's clock edge.
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -526,9 +570,94 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set later {}
+foreach inst $new_cells {
+    if {[$inst getName] ni $clocked} {
+        lappend later [list $inst [$inst getLocation]]
+        $inst setPlacementStatus NONE
+    }
+}
 detailed_placement
+
+# Registers that found no site within 100 um of their leaf would slow its
+# edge with their long wire. They share a leaf buffer of their own beside
+# them, fed from the leaf nearest to them, like the new gate's registers.
+set far {}
+foreach name $clocked {
+    set inst [$block findInst $name]
+    if {[::is_gate $inst]} {
+        continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    lassign [::driver_location $leaf] lx ly
+    lassign [::iterm_location [$inst findITerm CLK]] x y
+    if {abs($x - $lx) + abs($y - $ly) > 100 * $dbu} {
+        dict lappend far [[$inst findITerm CLK] getNet] [$inst findITerm CLK]
+    }
+}
+set far_pins {}
+dict for {leaf pins} $far {
+    foreach iterm $pins {
+        $iterm disconnect
+        lappend far_pins $iterm
+    }
+}
+if {[llength $far_pins]} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $far_pins {
+        lassign [::iterm_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set cx [expr {$sum_x / [llength $far_pins]}]
+    set cy [expr {$sum_y / [llength $far_pins]}]
+    set feed [::nearest_net [lindex [dict keys $far] 0] $cx $cy 1 [[lindex $far_pins 0] getInst]]
+    set best_distance 1e30
+    foreach leaf [dict keys $far] {
+        foreach candidate [concat [list $leaf] [::tree_nets $leaf]] {
+            if {[::loads_of $candidate] < $max_fanout - 1} {
+                lassign [::driver_location $candidate] lx ly
+                if {abs($cx - $lx) + abs($cy - $ly) < $best_distance} {
+                    set feed $candidate
+                    set best_distance [expr {abs($cx - $lx) + abs($cy - $ly)}]
+                }
+            }
+        }
+    }
+    foreach iterm $far_pins {
+        $iterm connect $feed
+    }
+    estimate_parasitics -placement
+    ::split_net $feed $far_pins sg13g2_buf_4
+    set buffer [lindex $new_cells end]
+    lappend later [list $buffer [$buffer getLocation]]
+    $buffer setPlacementStatus NONE
+    utl::info FLW 984 "[llength $far_pins] registers far from their leaf share [$buffer getName] on [$feed getName]"
+}
+
+foreach name $clocked {
+    [$block findInst $name] setPlacementStatus LOCKED
+}
+foreach entry $later {
+    lassign $entry inst location
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach name $clocked {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# how far each register on an existing leaf stands from that leaf's driver
+foreach name $clocked {
+    set inst [$block findInst $name]
+    lassign [::driver_location [[$inst findITerm CLK] getNet]] lx ly
+    lassign [::iterm_location [$inst findITerm CLK]] x y
+    utl::info FLW 983 [format "%s: %.0f um from its clock leaf" $name [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]]
 }
 
 # every net on a new cell, and every net that lost a pin, is routed again

@@ -2,8 +2,10 @@
 # reports. The target ECO starts from release 1.2's signed database and keeps
 # its ports, pins, pin order, outline, placement and clock tree. The
 # exceptions are the cells of the old logic that the change removes, the new
-# registers with the new clock gate, and the two leaf buffers under that gate,
-# which its twelve registers need within the fanout limit of 8.
+# registers with the new clock gate, and the leaf buffers that the new
+# registers need: two under the new gate, whose twelve registers exceed the
+# fanout limit of 8, and one for registers that found no free site beside
+# their leaf.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/sls_engine/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -94,6 +96,7 @@ except = [
     "u_search.u_ctrl.target[9]$_DFF_PN0_",
     "u_search.u_ctrl.target_reached$_DFF_PN0_",
     "eco_fanout_112996",
+    "eco_fanout_1813013",
     "eco_fanout_212997",
 ]
-reason = "59 cells of the old logic removed by the change; 25 new registers and the new clock gate; 2 leaf buffers under that gate"
+reason = "59 cells of the old logic removed by the change; 25 new registers and the new clock gate; 3 leaf buffers for the new registers"

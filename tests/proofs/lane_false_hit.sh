@@ -17,11 +17,14 @@ if [ "$failures" -ne 0 ]; then
 fi
 grep '^PROOF' "$work/model_spec.out" | tee -a "$work/summary.log"
 
+# the task file, with the models taken from this run's work folder
+sed "s#\.\./\.\./build/proofs/lane_false_hit/#$PWD/$work/#" tests/proofs/lane_false_hit.sby > "$work/lane_false_hit.sby"
+
 declare -A task_pid
 
 start_task() {
     local task=$1
-    (cd tests/proofs && timeout 600 sby -f -d "../../$work/$task" lane_false_hit.sby "$task") \
+    (cd tests/proofs && timeout 600 sby -f -d "../../$work/$task" "../../$work/lane_false_hit.sby" "$task") \
         > "$work/sby_$task.log" 2>&1 &
     task_pid[$task]=$!
 }
