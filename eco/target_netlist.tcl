@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(SLS_ECO_DIR)
 set max_fanout 8
+set fanout_buffers 0
+set clock_buffers {}
 
 # cells and connections as signed
 set before [dict create]
@@ -185,6 +187,30 @@ proc ::nearest_net {net x y clock {sink ""}} {
     return $best
 }
 
+# A buffer of the given cell takes over the given loads of a net.
+proc ::split_net {net loads cell} {
+    set block [ord::get_db_block]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [::iterm_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+    set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    incr ::fanout_buffers
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name eco_fanout_$::fanout_buffers -net_name eco_fanout_net_$::fanout_buffers]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend ::new_cells $inst
+    if {[$net getSigType] eq "CLOCK"} {
+        [[$inst findITerm X] getNet] setSigType CLOCK
+        lappend ::clock_buffers [$inst getName]
+    }
+}
+
 # first places: the mean of the data pins that each new cell meets, its
 # inputs' drivers and its loads, repeated so that new cells follow each other
 set neighbours [dict create]
@@ -252,10 +278,73 @@ proc ::leaf_slew {net} {
     return $worst
 }
 
+# Three or more new registers on one existing branch get leaf buffers of
+# their own, at most seven registers each, each fed from the leaf with the
+# fewest loads. A leaf buffer of the tree drives six registers, and two more
+# on one leaf were seen to slow its edge past the ECO round's limit, which
+# then buffers the leaf and moves its registers.
+set branches [dict create]
+foreach entry $pending {
+    lassign $entry inst pin reference
+    if {$pin eq "CLK" && [$block findInst [lindex $reference 1]] ni $new_cells && ![::is_gate $inst]} {
+        dict lappend branches $reference $inst
+    }
+}
+set grouped {}
+dict for {reference registers} $branches {
+    if {[llength $registers] < 3} {
+        continue
+    }
+    set registers [lsort -command {apply {{a b} {
+        expr {[lindex [dict get $::place [$a getName]] 0] - [lindex [dict get $::place [$b getName]] 0]}}}} $registers]
+    set groups [expr {([llength $registers] + 6) / 7}]
+    set size [expr {([llength $registers] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $registers]} {incr first $size} {
+        set group [lrange $registers $first [expr {$first + $size - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $group {
+            lassign [dict get $place [$inst getName]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set cx [expr {$sum_x / [llength $group]}]
+        set cy [expr {$sum_y / [llength $group]}]
+        set feed ""
+        foreach candidate [::tree_nets [::reference_net $reference]] {
+            if {[::nearest_net $candidate $cx $cy 1 [lindex $group 0]] ne $candidate
+                    || [string match eco_fanout_net* [$candidate getName]]} {
+                continue
+            }
+            lassign [::driver_location $candidate] lx ly
+            set score [list [::loads_of $candidate] [expr {abs($cx - $lx) + abs($cy - $ly)}]]
+            if {$feed eq "" || [lindex $score 0] < [lindex $best 0]
+                    || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+                set feed $candidate
+                set best $score
+            }
+        }
+        if {$feed eq ""} {
+            utl::error FLW 985 "no leaf of [lindex $reference 1] has room for a leaf buffer"
+        }
+        foreach inst $group {
+            lassign [dict get $place [$inst getName]] x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm CLK] connect $feed
+            lappend grouped [$inst getName]
+        }
+        estimate_parasitics -placement
+        ::split_net $feed [lmap inst $group {$inst findITerm CLK}] sg13g2_buf_4
+        utl::info FLW 986 [format "%d registers of %s share a leaf buffer on %s" [llength $group] [lindex $reference 1] [$feed getName]]
+    }
+}
+
 set clocked {}
 foreach entry $pending {
     lassign $entry inst pin reference
-    if {$pin ne "CLK" || [$block findInst [lindex $reference 1]] in $new_cells || ![dict exists $place [$inst getName]]} {
+    if {$pin ne "CLK" || [$block findInst [lindex $reference 1]] in $new_cells || ![dict exists $place [$inst getName]]
+            || [$inst getName] in $grouped} {
         continue
     }
     lassign [dict get $place [$inst getName]] x y
@@ -297,6 +386,9 @@ foreach entry $pending {
 }
 
 foreach inst $new_cells {
+    if {[string match eco_fanout* [$inst getName]]} {
+        continue
+    }
     if {![dict exists $place [$inst getName]]} {
         utl::error FLW 975 "no place for [$inst getName]"
     }
@@ -309,7 +401,7 @@ foreach inst $new_cells {
 # net of their tree
 foreach entry $pending {
     lassign $entry inst pin reference
-    if {$pin eq "CLK" && [$inst getName] in $clocked} {
+    if {$pin eq "CLK" && ([$inst getName] in $clocked || [$inst getName] in $grouped)} {
         continue
     }
     lassign [lrange [[$inst findITerm $pin] getAvgXY] 1 2] x y
@@ -474,34 +566,10 @@ foreach order $chains clock $chain_clocks {
 # nearest to them as it takes, to a buffer of its own. A clock net gets the
 # leaf buffer of the clock tree, and a new net with only new loads a buffer
 # for each group of seven.
-proc ::split_net {net loads cell} {
-    set block [ord::get_db_block]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-        lassign [::iterm_location $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
-    set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    incr ::fanout_buffers
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-        -buffer_name eco_fanout_$::fanout_buffers -net_name eco_fanout_net_$::fanout_buffers]
-    set inst [$block findInst [get_full_name $buffer]]
-    lappend ::new_cells $inst
-    if {[$net getSigType] eq "CLOCK"} {
-        [[$inst findITerm X] getNet] setSigType CLOCK
-        lappend ::clock_buffers [$inst getName]
-    }
-}
 
 # The edits since the last wire estimate went behind the estimator's back,
 # which insert_buffer refuses (EST-0104).
 estimate_parasitics -placement
-set fanout_buffers 0
-set clock_buffers {}
 set crowded {}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
