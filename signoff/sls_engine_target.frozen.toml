@@ -96,7 +96,8 @@ except = [
     "u_search.u_ctrl.target[9]$_DFF_PN0_",
     "u_search.u_ctrl.target_reached$_DFF_PN0_",
     "eco_fanout_112996",
-    "eco_fanout_1813013",
     "eco_fanout_212997",
+    "eco_fanout_312998",
+    "eco_fanout_412999",
 ]
-reason = "59 cells of the old logic removed by the change; 25 new registers and the new clock gate; 3 leaf buffers for the new registers"
+reason = "59 cells of the old logic removed by the change; 25 new registers and the new clock gate; 4 leaf buffers for the new registers"
