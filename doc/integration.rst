@@ -28,6 +28,27 @@ static drop, VDD                    0.76 mV (0.063%)                0.68 mV (0.0
 load-stream pins, west edge         from y = 742.14 um              from y = 727.02 um, new order
 ==================================  ==============================  ==============================
 
+Release 1.3 adds the `TARGET` register at 0x044 and `STATUS` bit 6, which
+the Interface document describes. It is an ECO on release 1.2's signed
+database, so the ports, pin shapes and pin order, outline, power grid,
+timing budgets and view formats are release 1.2's, and a host that leaves
+`TARGET` at 0 sees release 1.2's behaviour in every cycle. ``make
+target-handoff`` writes its views into ``build/handoff_target``, and its
+abstract and timing views are committed in ``views/target``. A test program
+must take the new chain lengths. The figures that differ come from the
+signing run of release 1.3 (``runs/eco-1-target.rst``).
+
+==================================  ==============================  ==============================
+Figure                              Release 1.2                     Release 1.3
+==================================  ==============================  ==============================
+registers, clock gates              2,979, 83                       3,004, 84
+scan chains 0 to 6, chain 7         402 or 403, 160                 404 or 405, 172
+clk_core insertion, skew            2.678 ns, 0.508 ns              2.713 ns, 0.536 ns
+hclk insertion, skew                1.036 ns, 0.145 ns              1.049 ns, 0.147 ns
+power on the workload               10.22 mW                        10.23 mW
+clock network                       3.12 mW                         3.13 mW
+==================================  ==============================  ==============================
+
 Views
 -----
 

@@ -891,24 +891,33 @@ Edit of the signed database
 ``eco/target_netlist.tcl`` reads the signed database with its plain fill
 removed and the decap kept, and starts an incremental global route. It
 creates the new cells, registers as their scan twins, and connects them. A
-reference to an existing net joins the nearest net of its buffer tree with
-room under the fanout limit of 8. A new register on an existing clock joins
-the nearest leaf of its gate's branch with room and is placed among that
-leaf's registers, so that its clock pin adds no long wire to the leaf. The
-other new cells are placed at the mean of the pins that they connect to.
-The changed endpoints are then connected to the new logic, ahead of any
-hold or delay cell that serves them alone, and cells left without load are
-removed until none remains.
+reference to an existing net joins the nearest net of its buffer or delay
+tree with room under the fanout limit of 8, so that a new register behind an
+input port gets the hold delay of the port's other registers. A new clock
+gate joins a net that drives other gates. New registers place themselves at
+the mean of the pins that they connect to. Where three or more of them join
+one existing branch, they get 4x leaf buffers of their own, at most seven
+registers each, each buffer fed from the leaf of that branch with the
+fewest loads, because two more registers on a leaf of six slowed its edge
+past the limit of the ECO round, which then buffers the leaf and moves its
+registers. A single new register joins the leaf with room whose clock pins
+see the fastest edge, and takes its site before the other new cells do,
+because the decap cells beside the tree leave few gaps as wide as a scan
+flop. The changed endpoints are then connected to the new logic, ahead of
+any hold or delay cell that serves them alone, and cells left without load
+are removed until none remains.
 
 Each new scan register joins the shortest chain of its clock, ahead of the
 nearest register of that chain, so the seven `clk_core` chains stay within
 one register of each other (404 or 405) and the `hclk` chain grows to 172.
 A net past the fanout limit hands its new loads, with the nearest old loads
-that it takes, to buffers of at most seven loads. The new gate drives its
-twelve registers through two such leaf buffers, the only clock-tree cells
-that the change adds besides the gate. Every cell that existed keeps its
-place, the new ones are legalized into free sites beside their logic, and
-only nets on new cells or nets that lost a pin lose their wires.
+that it takes, to buffers of at most seven loads. The clock-tree cells that
+the change adds are the new gate and four 4x leaf buffers, two under the new
+gate and two under ``u_search.u_ctrl.u_config_gate`` for the twelve
+registers of the core's copy of `TARGET`, and ``u_search.u_ctrl.target_reached``
+joins a leaf of ``u_flips_gate``. Every cell that existed keeps its place,
+the new ones are legalized into free sites beside their logic, and only nets
+on new cells or nets that lost a pin lose their wires.
 ``eco/target_route.tcl`` then routes them, repairs antennas and restores the
 fill. The flow's ECO round (Timing closure) follows on sign-off's own
 extraction of the edited database, as variant ``target_eco``.

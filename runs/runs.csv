@@ -52,3 +52,8 @@ release-1.2-c,6_final,0.232,0.000,0.098,0,0,394002,"empty build at fbbc43d with 
 release-1.2-sign,6_final,0.232,0.000,0.098,0,0,394002,"fresh clone of 38cdf60, empty build: make signoff --record SIGNOFF PASS (31 passed), every own script passed, power 10.22 mW, clock 3.12 mW, skew 0.508 ns; second clone built equal databases and views; 84 minutes in all"
 release-1.2,6_final,0.232,0.000,0.098,0,0,394002,"release commit 5325d34: signoff run --release SIGNOFF PASS (32 passed, nothing pending, record check held 21 figures) in 18 min; second clone make signoff SIGNOFF PASS (32 passed) with every own script"
 ci-58fabc9,check,,,,,,,"fresh clone, empty HOME and build, idle machine: .ci/run passed in 760 s, proofs beside the function checks (757 s at the commit before, lane proof tasks in sequence)"
+eco-target-A,6_final,0.232,0.000,0.100,0,0,397114,"release 1.3 ECO, first trial: 232 cells added, 59 removed, 833 nets rerouted; equiv, slack, DRC and LVS pass; frozen fails (clock buffer of the ECO round on a config leaf, no table yet)"
+eco-target-B,6_final,,,,0,0,,"ports joined behind their hold delay, registers beside their leaf: frozen passes, make check-clocks fails hclk skew 0.602 ns (new gate on a register leaf)"
+eco-target-CDE,5_route,,,,0,0,,"new gate among the gates; leaf chosen by edge, registers legalized first, far ones on a leaf buffer: the ECO round still buffers one config leaf for sink slew"
+eco-target-F,6_final,0.232,0.000,0.100,0,0,396880,"groups of new registers on leaf buffers of their own: 220 added, 59 removed, 816 nets rerouted; sign-off 32 passed, record not yet written; clk_core 2.713 ns / 0.536 ns, hclk 1.049 / 0.147 ns"
+ci-631ea38,check,,,,,,,".ci/run in a fresh clone with empty HOME and build, beside an ECO run on 8 cores: passed in 754 s with the checks of the patched copy"
