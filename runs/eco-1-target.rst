@@ -124,7 +124,29 @@ F                 220      59         0                        all checks pass
 Sign-off
 --------
 
-SIGNING_RUN
+The signing run began in a fresh clone of c6b90ed with an empty
+``build/``. Its ``make signoff SIGNOFF_ARGS=--record`` built release 1.2's
+database, which sign-off passed again (SIGNOFF PASS, 31 checks), and every
+own script of release 1.2 passed. The run was stopped in its ECO stage once
+trial E had shown the round's clock buffer, the clone was moved to aff99a7,
+whose changes after c6b90ed touch only ``eco/``, the ECO's configuration and
+views and the lane proof's script, none of which release 1.2's part reads,
+and ``make signoff-target SIGNOFF_ARGS=--record`` built the ECO from the
+netlist stage on (57 minutes)::
+
+   PASS  frozen       7 of 7 items passed, 151 s
+   PASS  equiv        6 of 6 items passed, 118 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 49 s
+   SIGNOFF PASS sls_engine_target: 32 passed; not applicable: levels, record
+   block model: every group within 0.20 ns of flat timing
+   scan_shift: PASS
+   xstate: PASS
+   check_withdrawn: PASS
+
+Its netlist and every sign-off figure but the simulation time equal those of
+trial F in the working build. The record check was not applicable in that
+run, which wrote the rows for ``sls_engine_target`` in ``runs/signoff.csv``.
 
 Sign-off's ``frozen`` check compares the ECO's final layout with release
 1.2's signed database and keeps ports, pins, pin order, outline, placement

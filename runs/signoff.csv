@@ -18,3 +18,22 @@ sls_engine,setup_slack_ns,0.231704
 sls_engine,synth_cells,17494
 sls_engine,timed_endpoints,15974
 sls_engine,wire_length_um,1.9282e+06
+sls_engine_target,bench_cycles,76245
+sls_engine_target,bench_kflips_per_s,3575
+sls_engine_target,bench_occurrences_per_cycle,0.431
+sls_engine_target,bench_pick_cycles_max,9
+sls_engine_target,bench_write_cycles_max,6
+sls_engine_target,cell_area_um2,396880
+sls_engine_target,core_area_um2,4.44244e+06
+sls_engine_target,core_aspect,1.59868
+sls_engine_target,die_area_um2,4.63236e+06
+sls_engine_target,excepted_endpoints,4401
+sls_engine_target,exceptions,15
+sls_engine_target,hold_slack_ns,0.100448
+sls_engine_target,max_delays_ns,10
+sls_engine_target,period_ns,10
+sls_engine_target,power_mw,10.2319
+sls_engine_target,setup_slack_ns,0.231648
+sls_engine_target,synth_cells,17620
+sls_engine_target,timed_endpoints,16114
+sls_engine_target,wire_length_um,1.95679e+06
