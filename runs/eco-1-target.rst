@@ -148,6 +148,19 @@ Its netlist and every sign-off figure but the simulation time equal those of
 trial F in the working build. The record check was not applicable in that
 run, which wrote the rows for ``sls_engine_target`` in ``runs/signoff.csv``.
 
+At commit b35ba51, which adds the record and documents to aff99a7,
+``signoff run signoff/sls_engine_target.toml --release`` in the same clone
+ended SIGNOFF PASS in 17 minutes::
+
+   PASS  mutants      2 of 2 items passed, 710 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sls_engine_target: 33 passed; not applicable: levels
+
+The release draw of mutants, judged by the locked bench alone, left
+survivors 3, 11 and 14, the same as release 1.2's (27 of 30 and 18 of 20).
+Coverage by the locked bench alone is 99.8% of lines and branches, the
+`TARGET` register's load being reached only by the target bench.
+
 Sign-off's ``frozen`` check compares the ECO's final layout with release
 1.2's signed database and keeps ports, pins, pin order, outline, placement
 and clock tree. Its exceptions are the 59 removed cells, the 25 new

@@ -58,3 +58,4 @@ eco-target-CDE,5_route,,,,0,0,,"new gate among the gates; leaf chosen by edge, r
 eco-target-F,6_final,0.232,0.000,0.100,0,0,396880,"groups of new registers on leaf buffers of their own: 220 added, 59 removed, 816 nets rerouted; sign-off 32 passed, record not yet written; clk_core 2.713 ns / 0.536 ns, hclk 1.049 / 0.147 ns"
 ci-631ea38,check,,,,,,,".ci/run in a fresh clone with empty HOME and build, beside an ECO run on 8 cores: passed in 754 s with the checks of the patched copy"
 release-1.3-sign,6_final,0.232,0.000,0.100,0,0,396880,"fresh clone, empty build: make signoff (release 1.2 part at c6b90ed, SIGNOFF PASS 31 and every own script) then make signoff-target --record at aff99a7: SIGNOFF PASS 32 and every own script; 220 added, 59 removed, 816 nets rerouted; power 10.23 mW, clock 3.13 mW"
+release-1.3,6_final,0.232,0.000,0.100,0,0,396880,"release commit b35ba51: signoff run signoff/sls_engine_target.toml --release SIGNOFF PASS (33 passed, nothing pending, record check held 21 figures, mutants 27/30 and 18/20 by the locked bench) in 17 min"
