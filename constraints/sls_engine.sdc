@@ -112,18 +112,20 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$bus_edge -max 0.0 [get_ports hresetn]
 set_input_delay {*}$bus_edge -min 0.0 [get_ports hresetn]
 
-# Both resets are asynchronous inputs: they clear their flops at once and are
-# released through reset_sync (or, in scan_mode, directly), and each also feeds
-# a synchronizer in the other domain. Bound the wire from the pin to one
-# clk_core period and drop the hold and removal checks.
+# Both resets are asynchronous inputs, sampled in each domain by the two
+# stages of its reset_sync (assertion and release alike) and by a sync_2ff in
+# the other domain. Bound the wire from the pin to one clk_core period and
+# drop the hold checks, which a synchronizer input does not have.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
 set_false_path -hold -from [get_ports {rst_core_n hresetn}]
 
-# A reset reaches the outputs only through the clear arcs of their registers,
-# while the far side is told of the reset by the same pin, and scan_mode only
-# through the reset bypass, which is static during a test. The outputs are
-# timed from their registers' clocks.
-set_false_path -from [get_ports {rst_core_n hresetn scan_mode}] -to [all_outputs]
+# In the flow's own mode scan_mode is free, so the reset pins reach the
+# outputs through the reset synchronizers' scan bypass. That path exists only
+# in scan_mode, which func turns off by case analysis and in which shift drops
+# every output, so the flow does not repair it.
+if {$::sls_mode eq "flow"} {
+    set_false_path -from [get_ports {rst_core_n hresetn scan_mode}] -to [all_outputs]
+}
 
 # crossings between clk_core and hclk
 # The clocks are asynchronous. Commands cross as toggles through sync_pulse and

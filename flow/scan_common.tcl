@@ -53,20 +53,29 @@ proc ::scan_clock_of {inst} {
 }
 
 # A synchronizer's first stage: sync_2ff's first_stage, or reset_sync's
-# stage[0], the only register whose D is tied.
+# stage[0], whose D comes from a reset port through buffers alone.
 proc ::scan_first_stage {inst} {
     set name [string map {\\ ""} [$inst getName]]
     if {[string match *first_stage* $name]} {
         return 1
     }
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in {rst_core_n hresetn}} {
+                return 1
+            }
         }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
     return 0
 }

@@ -7,12 +7,11 @@ module reset_sync (
 
   logic [1:0] stage;
 
-  always_ff @(posedge clock or negedge reset_n_in) begin
-    if (!reset_n_in) begin
-      stage <= 2'b00;
-    end else begin
-      stage <= {stage[0], 1'b1};
-    end
+  // The pin is sampled for assertion as well as release, so the domain
+  // enters and leaves reset only at an edge of its own clock and no output
+  // moves between edges. The clock must run while the pin is low.
+  always_ff @(posedge clock) begin
+    stage <= {stage[0], reset_n_in};
   end
 
   // scan drives the domain reset straight from its pin

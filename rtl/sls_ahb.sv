@@ -44,7 +44,7 @@ module sls_ahb #(
 
   logic        capture;
   logic        transfer_valid;
-  logic        transfer_in_reset;
+  logic        error_owed;
   logic [11:0] transfer_address;
   logic        transfer_write;
   logic [2:0]  transfer_size;
@@ -125,16 +125,16 @@ module sls_ahb #(
   );
 
   // address phase
-  // These flops have no reset, so that a transfer in the first cycle after
-  // hresetn is held until the slave's own reset releases. A transfer taken
-  // before the reset is dropped at the next edge instead.
+  // These flops have no reset, so that a transfer in its data phase when the
+  // slave enters reset is held with ahb_readyout low and is performed once
+  // the reset releases. HREADY alone decides the capture, so the idle address
+  // phases of a bus in reset clear transfer_valid from power-up on.
   assign in_reset = ~reset_n;
-  assign capture = ahb_ready | (in_reset & ~transfer_in_reset);
+  assign capture = ahb_ready;
 
   always_ff @(posedge clock) begin
     if (capture) begin
       transfer_valid <= ahb_sel & ahb_trans[1];
-      transfer_in_reset <= in_reset;
       transfer_address <= ahb_addr;
       transfer_write <= ahb_write;
       transfer_size <= ahb_size;
@@ -250,11 +250,18 @@ module sls_ahb #(
     end
   end
 
+  // An ERROR whose first cycle was driven at the edge where the slave enters
+  // reset still owes its second cycle, which the bus protocol requires.
+  always_ff @(posedge clock) begin
+    error_owed <= ahb_resp & ~ahb_readyout;
+  end
+
   always_comb begin
     ahb_readyout = 1'b1;
     ahb_resp = 1'b0;
     if (in_reset) begin
-      ahb_readyout = ~(transfer_valid & transfer_in_reset);
+      ahb_readyout = ~transfer_valid | error_owed;
+      ahb_resp = transfer_valid & error_owed;
     end else begin
       case (phase)
         PHASE_FIRST: begin
@@ -393,7 +400,8 @@ module sls_ahb #(
     end
   end
 
-  assign irq = irq_enable & irq_pending;
+  // the reset term times the fall of irq from the reset synchronizer
+  assign irq = irq_enable & irq_pending & reset_n;
 
   // configuration registers
   assign seed_write = write_okay & is_seed;

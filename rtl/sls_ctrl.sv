@@ -149,16 +149,29 @@ module sls_ctrl (
     end
   end
 
-  // flip count and run status, written at start and at each decision. The status bits are
-  // clear from start to the decision that ends the run, so a decision that proceeds writes zero.
-  logic flips_clock;
+  // run status, written at start and at each decision. The status bits are clear from start
+  // to the decision that ends the run, so a decision that proceeds writes zero.
+  logic status_clock;
   logic run_end;
 
   assign run_end = decide && !proceed;
 
-  clock_gate u_flips_gate (
+  clock_gate u_status_gate (
     .clock       (clk),
     .enable      (flips_load),
+    .test_enable (scan_en),
+    .gated_clock (status_clock)
+  );
+
+  // flip count, written at each decision and cleared by a start that finds a problem loaded
+  logic count_load;
+  logic flips_clock;
+
+  assign count_load = decide || (config_load && loaded);
+
+  clock_gate u_flips_gate (
+    .clock       (clk),
+    .enable      (count_load),
     .test_enable (scan_en),
     .gated_clock (flips_clock)
   );
@@ -166,13 +179,19 @@ module sls_ctrl (
   always_ff @(posedge flips_clock or negedge rst_n) begin
     if (!rst_n) begin
       flips <= 32'd0;
+    end else begin
+      flips <= decide ? flips_ahead : 32'd0;
+    end
+  end
+
+  always_ff @(posedge status_clock or negedge rst_n) begin
+    if (!rst_n) begin
       running <= 1'b0;
       solved <= 1'b0;
       spent <= 1'b0;
       stopped <= 1'b0;
       target_reached <= 1'b0;
     end else begin
-      flips <= decide ? flips_ahead : 32'd0;
       running <= decide ? proceed : loaded;
       solved <= run_end && !stop_now && unsat_count == 12'd0;
       spent <= run_end && !stop_now && unsat_left;

@@ -43,6 +43,7 @@ module sls_loader (
   logic        ends_short;
   logic        ends_long;
   logic        ready_next;
+  logic        ready;
 
   logic [13:0] num_entries;
   logic [11:0] literal_last;
@@ -138,11 +139,14 @@ module sls_loader (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      ld_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      ld_ready <= ready_next;
+      ready <= ready_next;
     end
   end
+
+  // the reset term times the fall of ld_ready from the reset synchronizer
+  assign ld_ready = ready & reset_n;
 
   // section, beat valids and loaded flag, which move only on a beat, its check or an abort
   assign stream_enable = take | process_valid | second_half | (abort & reset_n);
@@ -264,6 +268,7 @@ module sls_loader (
     case (process_kind)
       SECTION_HEADER: begin
         beat_errors[ERROR_HEADER] = (num_vars == 10'd0) | (num_vars > 10'd512) | (num_clauses == 12'd0) | (num_clauses > 12'd2048) | (num_entries == 14'd0) | (num_entries > 14'd8192);
+        beat_errors[ERROR_SHORT] = process_short & ~beat_errors[ERROR_HEADER];
       end
       SECTION_LITERALS: begin
         beat_errors[ERROR_LENGTH] = (length == 3'd0) | (length > 3'd4);

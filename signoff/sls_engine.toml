@@ -50,14 +50,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset.stage", "u_ahb.u_core_reset_sync.first_stage"]
 modes = ["func"]
-reason = "rst_core_n clears the core at once and is released through reset_sync in clk_core; the bus side samples it through sync_2ff in hclk"
+reason = "rst_core_n is sampled for assertion and release by reset_sync in clk_core, whose last stage resets the core; the bus side samples it through sync_2ff in hclk"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_bus_reset.stage", "u_bridge.u_bus_reset_sync.first_stage"]
 modes = ["func"]
-reason = "hresetn clears the bus slave at once and is released through reset_sync in hclk; the core samples it through sync_2ff in clk_core"
+reason = "hresetn is sampled for assertion and release by reset_sync in hclk, whose last stage resets the bus slave; the core samples it through sync_2ff in clk_core"
 
 [[crossing]]
 scheme = "other"

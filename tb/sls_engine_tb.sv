@@ -258,6 +258,12 @@ module sls_engine_tb;
   bit ld_previous_ready = 1'b1;
   bit ld_ready_history [65536];
 
+  // clk_core edges since rst_core_n fell; the core acts on the reset by the second
+  int core_reset_edges = 0;
+
+  always @(negedge rst_core_n) core_reset_edges = 0;
+  always @(posedge clk_core) if (!rst_core_n && core_reset_edges < 1000) core_reset_edges++;
+
   always @(negedge clk_core) begin
     logic ready;
     ready = ld_ready;
@@ -265,7 +271,7 @@ module sls_engine_tb;
     if (!rst_core_n) core_release_age = 0;
     else if (core_release_age < 1000) core_release_age++;
     if (monitors_on) begin
-      if (!rst_core_n && ready !== 1'b0) fail("ld_ready high while rst_core_n is asserted");
+      if (!rst_core_n && core_reset_edges >= 2 && ready !== 1'b0) fail("ld_ready high while rst_core_n is asserted");
       if (ld_check && core_idle && rst_core_n && core_release_age > 4) begin
         if (ld_previous_took_offset) begin
           if (ready) fail("ld_ready high in the cycle after an offset beat was taken");
