@@ -126,6 +126,13 @@ top = "sls_engine_target_tb"
 files = ["tb/sls_engine_target_tb.sv"]
 plusargs = ["+test=target"]
 
+# a transfer held through hresetn, outputs that move only at clock edges under either reset, a failed
+# header with ld_last, and FLIPS after a START with no problem
+[[extra_bench]]
+top = "sls_engine_corner_tb"
+files = ["tb/sls_engine_corner_tb.sv"]
+plusargs = ["+test=bus_hold", "+test=reset_edges", "+test=header_last", "+test=start_unloaded"]
+
 # the R13 fix undone, so the tail-cache refill read on u_uns meets a list write
 [[fault]]
 patch = "tests/faults/refill_on_list_write.patch"
