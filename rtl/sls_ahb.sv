@@ -400,8 +400,7 @@ module sls_ahb #(
     end
   end
 
-  // the reset term times the fall of irq from the reset synchronizer
-  assign irq = irq_enable & irq_pending & reset_n;
+  assign irq = irq_enable & irq_pending;
 
   // configuration registers
   assign seed_write = write_okay & is_seed;

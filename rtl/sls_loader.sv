@@ -43,7 +43,6 @@ module sls_loader (
   logic        ends_short;
   logic        ends_long;
   logic        ready_next;
-  logic        ready;
 
   logic [13:0] num_entries;
   logic [11:0] literal_last;
@@ -139,14 +138,11 @@ module sls_loader (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      ready <= 1'b0;
+      ld_ready <= 1'b0;
     end else begin
-      ready <= ready_next;
+      ld_ready <= ready_next;
     end
   end
-
-  // the reset term times the fall of ld_ready from the reset synchronizer
-  assign ld_ready = ready & reset_n;
 
   // section, beat valids and loaded flag, which move only on a beat, its check or an abort
   assign stream_enable = take | process_valid | second_half | (abort & reset_n);

@@ -5,6 +5,12 @@ read_db $::env(SLS_ODB)
 read_spef $::env(SLS_SPEF)
 read_sdc $::env(SLS_MODEL_SDC)
 
+# The reset pins reach the outputs only through the reset bypass of scan
+# mode, where shift times no output. The model is written with scan_mode at
+# 0, because an arc through the bypass would carry no such condition and a
+# top would time it in its functional mode.
+set_case_analysis 0 [get_ports scan_mode]
+
 set corner $::env(SLS_CORNER)
 set written $::env(SLS_LIB_OUT).written
 write_timing_model -library_name sls_engine_$corner -cell_name sls_engine $written
