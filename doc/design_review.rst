@@ -211,3 +211,53 @@ exclusions by               its ``spare_`` name alone, so a spare flop      lost
 name                        that lost its clock tie would pass them.        constrained check, which skips only constant
                                                                             clock pins.
 ================  ========  ==============================================  ==============================================  ===================================
+
+Review of the synchronized reset entry
+--------------------------------------
+
+Release 1.5 samples each reset pin for assertion as well as release, holds a
+bus transfer that is in its data phase when the slave enters reset, and
+completes an ERROR response whose first cycle ends at that edge. The
+change, as the specification's Clocks, resets and crossings section and the
+Interface document's Resets, Load stream, Bus slave and Requests sections
+state it, was reviewed against the requirements and the plan by a reader who
+had no part in it and did not read the RTL. The reader worked each reset
+edge by edge against both clock phases: the shortest reset, a reset in each
+cycle of a readout, of a START crossing and of the completion toggle, both
+resets with different sampling delays, toggles that a far reset changes
+before the near domain sees it, transfers that complete at the reset edge,
+ERROR timing, power-up, and the scan bypass. No fault was shown in the
+crossings.
+
+================  ========  ==============================================  ==============================================  ===================================
+Finding           Severity  Failing case                                    Fix                                             Covered by
+================  ========  ==============================================  ==============================================  ===================================
+C1 bus held       high      A master that ``hresetn`` does not reset        Kept, because a transfer in its data phase      bench ``sls_engine_corner_tb``
+through the                 releases ``hresetn`` by a write on the same     must be held until the reset ends. The          ``bus_hold``
+reset                       bus. Its next access, captured before the       Integration notes forbid releasing
+                            slave enters reset, is held with HREADY low,    ``hresetn`` only through the same bus, and the
+                            so the write that would end the reset never     Interface gives the wait-state bound as one
+                            comes.                                          outside a reset.
+C2 capture at     medium    With HREADY fed back from `ahb_readyout` and    The Interface and Integration notes require     none; the four-state check drives
+power-up                    a capture register powering up valid, the       HREADY high at one `hclk` edge during the       HREADY high
+                            slave holds HREADY low through the whole        power-up reset. The design is not changed.
+                            reset and then performs a random transfer.
+C3 outputs        medium    With the clocks stopped during a power-on       Stated: both clocks run during every reset,     none
+before the                  reset, the synchronizer stages keep their       and the outputs are defined from the second
+clocks run                  power-up values and `irq` can be high.          edge of their clock.
+C4 edge count     low       The first stage sees the clock up to 3 ns       The Interface states the window in port         bench ``sls_engine_corner_tb``
+near an edge                after the port edge, so a fall 0.4 ns after     terms: a change from 1 ns before to 3 ns        ``reset_edges`` (falls 2 ns or more
+                            an `hclk` edge is taken at that edge, one       after an edge may be sampled at that edge or    after an edge)
+                            edge before the stated second.                  at the next.
+C5 completion     low       ``rst_core_n`` ends 3 ns before ``hresetn``.    The specification states that the core sends    bench ``sweep`` with both resets
+while the core              The core is out of reset and stopped while it   an owed completion only once it is out of
+sees hresetn                still sees ``hresetn``, and the text let its    reset, stopped and no longer sees
+                            clear drop the completion toggle.               ``hresetn``, as it does.
+C6 configuration  low       A START taken by the core one cycle before the  The specification says such a run takes old,    none
+copy at                     bus side clears the configuration copies a      reset or mixed values, and ends with stopped
+``hresetn``                 mix of old and reset values, where the text     set at the end of initialization or of its
+                            said the reset values.                          current flip.
+C7 scan mode      low       In `scan_mode` the pins reach `ahb_readyout`    The Integration notes limit the statement to    sign-off's ``shift`` mode
+                            and `ahb_resp` through logic, against "no       functional mode and say that ``shift`` leaves
+                            exception from a reset pin to an output".       every output out.
+================  ========  ==============================================  ==============================================  ===================================

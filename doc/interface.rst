@@ -125,14 +125,18 @@ bits are never checked. A list that runs past entry E is not a load error.
 `LOAD` and `SIZE` are cleared and rewritten by every header beat, bad or not,
 so after a stream stops mid-image `LOAD` shows the errors so far. A START
 with no problem loaded, or a new header, leaves `UNSAT`, `BEST`, `FLIPS`,
-`BESTA` and `CURA` as they were. All of them are 0 after ``rst_core_n``.
+`BESTA` and `CURA` as they were. All of them, and `LOAD`, `SIZE` and
+`LATENCY`, are 0 after ``rst_core_n``.
 
 A header beat that carries `ld_last` is a short image. `ld_ready` is low
-while `rst_core_n` is asserted and for the first three `clk_core` edges after
-it ends, so the earliest beat after the reset is taken at the fourth edge. It
-is also low while a search is running and for one cycle in two during the
-offset section (each offset beat takes two writes of the offset store). The
-arrival of a header marks the previous problem unloaded.
+from the `clk_core` edge at which the core enters reset on ``rst_core_n``
+(see Resets) and for the first three `clk_core` edges after the pin rises, so
+the earliest beat after the reset is taken at the fourth edge. It is also low
+while a search is running and for one cycle in two during the offset section
+(each offset beat takes two writes of the offset store). The arrival of a
+header marks the previous problem unloaded. `ld_ready` keeps these rules
+while the core sees ``hresetn``, and an image whose header the core takes
+then is discarded through `ld_last` and not loaded, with no error recorded.
 
 Bus slave
 ---------
@@ -143,10 +147,10 @@ gets the two-cycle ERROR response. HBURST, HPROT and HMASTLOCK are ignored
 and are not ports. A register changes at the end of its write's
 data phase. Writes to `CTRL` take exactly one wait state, in which the slave
 registers the write data, so that its response never depends on
-`ahb_wdata` in the same cycle. Other writes, and reads of registers held on
-`hclk`, have no wait state. Reads of values held on `clk_core` go through the
+`ahb_wdata` in the same cycle. Other writes, and reads of `ID` and of
+registers held on `hclk`, have no wait state. Reads of values held on `clk_core` go through the
 readout handshake and complete after a number of wait states that depends on
-the clock phase (at most 12 `hclk` cycles). Such a read returns the value at
+the clock phase (at most 12 `hclk` cycles outside a reset). Such a read returns the value at
 the time the core takes the request, also when it repeats the address of the
 read before it and the engine has run in between.
 
@@ -176,8 +180,13 @@ Offset     Name         Access  Domain         Contents
 
 Bit ``b`` of assignment word ``w`` is variable ``32w + b``. Every other offset
 gives ERROR, as does a write to a read-only register. The `LOAD` error bits
-are, from bit 0, header, short, long, length, range and repeat. Bits 31 to 12
-of `TARGET` read as 0 and are ignored on a write.
+are, from bit 0, header, short, long, length, range and repeat. Bits that no
+table names read as 0 and are ignored on a write.
+
+`LATENCY` holds the longest pick and the longest time from decision to first
+clause-state write of the current or last run, in `clk_core` cycles. Every
+START that the core takes clears it, so it reads 0 after a run with no flip
+and after a START with no problem loaded.
 
 `TARGET` and `STATUS` bit 6 were added in release 1.3. `TARGET` takes the
 first free word above 0x040 rather than the gap at 0x01C, so that every offset
@@ -201,8 +210,10 @@ Bit    Name            Meaning
 =====  ==============  ======================================================
 
 Bits 1 to 6 come from `clk_core` through the readout handshake, so a
-`STATUS` read has wait states. At most one of bits 3 to 6 is set, and all
-four are 0 from the cycle in which the core takes START until the run ends.
+`STATUS` read has wait states. They are the values when the core takes the
+request. Bit 0 is the busy bit in the read's last wait state. At most one of
+bits 3 to 6 is set, and all four are 0 from the cycle in which the core takes
+START until the run ends.
 
 Commands and the busy bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,7 +221,9 @@ Commands and the busy bit
 A write of 1 to START begins a run on the loaded problem with the current
 `SEED`, `NOISE`, `BUDGET` and `TARGET`, which the core copies when it takes
 the START. STOP ends a run at the end of the current flip. A START with no
-problem loaded ends at once with none of bits 3 to 6 set.
+problem loaded ends at once with none of bits 3 to 6 set. A write that sets
+both START and STOP is taken as START alone: STOP is ignored, and while the
+busy bit is set the write gets ERROR and stops nothing.
 
 A run ends at the first of these events, each checked at the end of
 initialization and at the end of every flip, after the count and the best
@@ -233,11 +246,14 @@ The bus side keeps a busy bit. START sets it, and so does either reset
 toggle, which the core sends when the run that the START began has ended, or,
 after either reset, once the core is out of reset and stopped. While the busy
 bit is set, writes of START, `SEED`, `NOISE`, `BUDGET` and `TARGET` complete
-with ERROR and change nothing. A STOP write is always accepted. The host polls `STATUS`
-bit 0, or enables the interrupt, and waits for it to clear.
+with ERROR and change nothing. A write of STOP alone is always accepted. The
+host polls `STATUS` bit 0, or enables the interrupt, and waits for it to
+clear.
 
-The interrupt pending bit is set when the busy bit clears after a START.
-`irq` is the AND of enable and pending.
+The interrupt pending bit is set the first time the busy bit clears after a
+START, also when ``rst_core_n`` has ended that run. It is never set by the
+clearing that follows ``hresetn``, because that reset clears the record of
+the START. `irq` is the AND of enable and pending.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -271,9 +287,63 @@ STOP and the end of the run in the same cycle      the run ends once, with the r
                                                    over solved and spent in the same flip
 read of a ``clk_core`` value during a search       OKAY, a snapshot that may be of any flip
 ``rst_core_n`` during a readout wait state         ERROR, holding register not captured
-``clk_core`` value read while ``rst_core_n`` is    ERROR
+``clk_core`` value read while ``rst_core_n`` is    ERROR; a `STATUS` read counts as one
 asserted on the bus side
-transfer in the first cycle after ``hresetn``      held with ``ahb_readyout`` low until the
-ends                                               slave's reset releases, then completed
+transfer in its data phase while the slave is in   held with ``ahb_readyout`` low until the
+reset on ``hresetn``                               slave leaves reset, then performed as a
+                                                   transfer in the first cycle after the reset
 load beat while a search runs                      not taken (``ld_ready`` low)
+header and START in flight                         whichever the core takes first acts first; a
+                                                   START taken first runs on the loaded problem
+                                                   while the header waits, and a header taken
+                                                   first unloads the problem, so the START ends
+                                                   at once as a START with no problem
 =================================================  ==============================================
+
+Resets
+------
+
+Each domain samples its reset pin at every edge of its own clock through two
+flip-flops, for assertion and release alike. It enters reset one edge after
+the edge that first samples a fall, and leaves reset one edge after the edge
+that first samples a rise, so a change well away from an edge takes effect at
+the second edge after it. The first flip-flop sees the clock up to 3 ns after
+the edge at the port, and the pin within 1 ns, so a change from 1 ns before
+to 3 ns after an edge at the port may be sampled at that edge or at the next.
+Until a domain enters reset, its ports behave as though the pin were still
+high. In functional mode every output that the port table times by a clock
+changes only at an edge of that clock, also when a reset is asserted or
+released. Each domain also samples the other domain's pin through two
+flip-flops on its own clock and acts on it from the edge after the one that
+first samples the change.
+
+=================  ==========================================================  ==========================================
+Reset              From the edge at which its domain enters reset              After its domain leaves reset
+=================  ==========================================================  ==========================================
+``rst_core_n``     `ld_ready` is low, the engine stops, the problem is         `ld_ready` is low at the first three
+                   unloaded and the ``clk_core`` registers are cleared         `clk_core` edges after the pin rises, so
+                                                                               the earliest beat is taken at the fourth
+``hresetn``        `irq` is low, the ``hclk`` registers hold their reset       a held transfer is performed as a
+                   values, the busy bit is set, and a transfer in its data     transfer in the first cycle after the
+                   phase is held with `ahb_readyout` low and `ahb_resp` 0      reset
+=================  ==========================================================  ==========================================
+
+A transfer that completes at the edge at which the slave enters reset was
+answered before the reset, and the reset then clears whatever the transfer
+wrote, as for any register. An ERROR response whose first cycle ends at that
+edge still gets its second cycle. The capture of a transfer follows HREADY
+in reset as well, so a transfer whose address phase falls while the slave is
+in reset is held in the same way, and the bus waits for the end of the
+reset. From the second `hclk` edge after ``rst_core_n`` falls until the
+second after it rises, the bus side sees the core's reset and answers reads
+of ``clk_core`` values with ERROR. From the second `clk_core` edge after
+``hresetn`` falls, the core aborts a load in progress and ends a search at
+the end of the current flip, keeping the problem.
+
+Each reset must be held low for at least 100 ns, and both clocks must run
+while it is. At power-up the outputs are defined only from the second edge
+of their clock with the pin low, and HREADY must be high at one `hclk` edge
+at least, with no transfer to this slave, before ``hresetn`` rises, so that
+the slave starts with no transfer captured. The chip may drive either pin
+from any source asynchronous to both clocks, alone or with the other, in any
+cycle.

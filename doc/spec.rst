@@ -81,7 +81,8 @@ Occurrence entry ``e`` lies in word ``e >> 2`` at bits ``[16(e mod 4)+15 :
 16(e mod 4)]``. The list of a literal runs from its first entry to the first
 entry at or after it whose last bit is set. Clause state bits [31:23],
 unsatisfied-list bits [15:11] and [31:27] of each entry, and offset bits
-[15:14] and [31:30] are written as 0 and never read.
+[15:14] and [31:30] are written as 0 and never read. Literal-word bits
+[63:43] and occurrence-entry bits [14:11] are ignored.
 
 The assignments are in flip-flops: 512 bits of current assignment and 512
 bits of best assignment. Bits of variables at or above V are held at 0.
@@ -352,10 +353,19 @@ holding register       qualified                     captured one cycle after th
 other domain's reset   `sync_2ff`, both edges        used as a synchronous clear
 =====================  ============================  ======================================================
 
-Each reset is asserted asynchronously and released through a `reset_sync` in
-its own domain. Each domain also receives the other domain's reset through a
-two-stage synchronizer on both edges and uses it as a synchronous clear of
-its end of every crossing. A received toggle passes one stage more than the
+Each reset pin is sampled by a `reset_sync` in its own domain, two
+flip-flops without reset that carry assertion and release alike, so each
+domain enters and leaves reset at an edge of its own clock. The Interface
+document gives those edges under Resets. The last stage drives the
+asynchronous clear of the domain's registers, so every change that a reset
+causes starts at the edge that sets that stage. `ahb_readyout` and
+`ahb_resp` also take the domain reset as a logic input. `irq`, `ld_ready`
+and `ahb_rdata` come from registers and change at the reset through their
+clear arcs, which static timing does not follow. They stay registered
+outputs because the timing views give each output a single arc, which a
+second, longer path through the reset tree would take over. Each domain also receives the
+other domain's reset through a two-stage synchronizer on both edges and uses
+it as a synchronous clear of its end of every crossing. A received toggle passes one stage more than the
 clear and is gated with it, so a toggle that a reset causes is never taken as
 a command. In `scan_mode` the reset synchronizers are bypassed from the reset
 pins.
@@ -364,35 +374,47 @@ pins.
 `ld_ready` low. While the bus side's copy of it is asserted, the slave ends a
 waiting readout with ERROR without capturing the holding register, and
 answers reads of ``clk_core`` values with ERROR. After it ends, the core
-sends a completion toggle, which clears the busy bit.
+sends a completion toggle, which clears the busy bit. The core sends the
+completion that a reset owes only in a cycle in which it is out of reset,
+stopped and no longer sees ``hresetn``, so a completion owed while the two
+resets overlap is sent once both have ended.
 
 ``hresetn`` alone clears the bus registers and sets the busy bit. The core
 sees its copy, aborts a load in progress (the rest of the image is discarded
 through `ld_last`) and ends a search at the end of the current flip, keeping
 the problem. A walk can take about 2,048 steps, so the completion toggle can
-arrive about 20 us after the reset ends. A transfer whose address phase
-falls while the slave's own reset is still asserted is captured in flip-flops
-that no reset holds, and it completes with `ahb_readyout` low until the reset
-releases.
+arrive about 20 us after the reset ends. The bus transfer capture registers
+have no reset and load only when HREADY is high. A transfer in its data phase
+when the slave enters reset therefore stays captured, is held with
+`ahb_readyout` low, and is performed once the slave leaves reset. A one-bit
+register without reset records the first cycle of an ERROR response, so that
+a reset at the end of that cycle still gives the second.
 
 A START write whose data phase ends after the bus side has seen
 ``rst_core_n`` completes with ERROR, because that reset sets the busy bit. A
 START whose crossing meets ``hresetn`` alone starts no run, or a run that
-ends at the end of its current flip with stopped set. When the core samples
-the configuration after ``hresetn`` has cleared it, the run takes the reset
-values, whose budget of 0 ends it without a flip. The problem stays loaded in
-every case.
+ends with stopped set at the end of initialization or of its current flip.
+The core copies the configuration while the bus side may be clearing it, so
+such a run takes the old values, the reset values or a mix of both, and its
+`UNSAT`, `BEST` and assignments follow the seed that it took. The problem
+stays loaded in every case.
 
-Each reset must be asserted for at least 100 ns. That covers two cycles of
-its own synchronizer and three of the other domain's at the slower clock
-(60 ns of `hclk`) with margin. Both clocks keep running while either reset is
-asserted, so every reset holds edges of both clocks.
+Each reset must be asserted for at least 100 ns. The pin is then sampled
+low at four `hclk` edges at least, so each domain is in reset, and sees the
+other domain's reset, for at least three cycles of the slower clock (60 ns).
+That covers the three stages of every `sync_pulse` that a reset clears. Both
+clocks keep running while either reset is asserted, so every reset holds
+edges of both clocks.
 
 Every control register (valid bit, state register, counter, issue or
-in-flight flag) is cleared asynchronously by its domain's reset and holds its
-reset value from the assertion on. Data, address and read-capture registers
+in-flight flag) is cleared through its asynchronous clear at the edge at
+which its domain enters reset, and holds its reset value until the domain
+leaves reset. Data, address and read-capture registers
 have no reset. Each is read only after a valid bit or a new access has loaded
 it, so its content after a reset is unspecified and never reaches a port.
+The bus transfer capture is the exception, because it loads on HREADY alone,
+so the Interface document requires HREADY high at one `hclk` edge during the
+reset at power-up.
 
 Clock gates
 ~~~~~~~~~~~
@@ -476,7 +498,9 @@ Gate                                    Domain  Enable                          
 ``u_loader.u_error_gate``               core    a beat checked while no error is flagged    error flags
 ``u_search.u_ctrl.u_config_gate``       core    START taken while idle                      core's copy of budget, noise and
                                                                                             target
-``u_search.u_ctrl.u_flips_gate``        core    START taken or a flip decision              flip count, run status
+``u_search.u_ctrl.u_status_gate``       core    START taken or a flip decision              run status
+``u_search.u_ctrl.u_flips_gate``        core    a flip decision, or START taken with a      flip count
+                                                problem loaded
 ``u_search.u_ctrl.u_ahead_gate``        core    flip count loaded in the cycle before       flip count ahead
 ``u_search.u_ctrl.u_state_gate``        core    a change of engine state                    engine state
 ``u_search.u_ctrl.u_pick_gate``         core    pick started or in progress                 pick latency counter
@@ -521,9 +545,8 @@ break unit ``u_a_gate``, ``u_b_gate``   core    break read issued on that port  
                                                 selection
 ======================================  ======  ==========================================  ======================================
 
-Each lane and each break unit has its own gates, so the design holds 84
-gates, 77 on `clk_core` and seven on `hclk` (83 and six in release 1.2,
-which lacks `TARGET`). Core stands for `clk_core`.
+Each lane and each break unit has its own gates, so the design holds 85
+gates, 78 on `clk_core` and seven on `hclk`. Core stands for `clk_core`.
 "Wider" marks an enable that covers more cycles than the loads of its
 registers.
 
@@ -538,10 +561,10 @@ Registers                                         Bits  Reason
 ================================================  ====  ==========================================================
 synchronizer stages (`sync_2ff`, `sync_pulse`)    24    never gated
 reset synchronizer stages (`reset_sync`)          4     never gated
-bus transfer capture (``u_ahb.transfer_*``)       18    must load while ``hresetn`` is asserted (Clocks, resets
-                                                        and crossings), and loads in most bus cycles
+bus transfer capture (``u_ahb.transfer_*``)       17    loads whenever HREADY is high, in reset too (Clocks,
+                                                        resets and crossings), which is most bus cycles
 valid, issue and in-flight bits                   36    load on every edge, and most are enables of gates
-other one- and two-bit control registers          19    too small for a gate to pay
+other one- and two-bit control registers          20    too small for a gate to pay
 ================================================  ====  ==========================================================
 
 Test
@@ -871,7 +894,9 @@ extracted wires a margin only buffers nets that sign-off reads within their
 limits (29 such nets on release 1.2's database, against the two that the
 extraction reads over). It adds no cell in front of a macro clock pin. Only
 new and resized cells are legalized, and only the nets on them are routed
-again. Its result is the design that is signed off.
+again. A driver that the extraction reads over its load limit and that
+repair_design leaves as it is gets a buffer for the half of its loads
+farthest from it. Its result is the design that is signed off.
 
 Wire estimate of the clock nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

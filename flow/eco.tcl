@@ -52,8 +52,66 @@ set ::env(SLEW_MARGIN) 0
 # buffered.
 set ::env(MATCH_CELL_FOOTPRINT) 0
 
+# repair_design counts a driver that the extraction reads over its load
+# limit as repaired and leaves it as it is (a register's Q on 317 fF against
+# 300 fF was seen). Each such driver gives the half of its loads farthest
+# from it to a new buffer at their centre.
+proc split_overloaded_drivers {} {
+    set block [ord::get_db_block]
+    set report [file join $::env(REPORTS_DIR) 5_eco_capacitance.rpt]
+    sta::redirect_file_begin $report
+    report_check_types -max_capacitance -violators
+    sta::redirect_file_end
+
+    set source [open $report]
+    set lines [split [read $source] \n]
+    close $source
+    set split 0
+    foreach line $lines {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name pin]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 988 "capacitance violator $name/$pin is not an instance pin"
+        }
+        set driver [$inst findITerm $pin]
+        set net [$driver getNet]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+            }
+        }
+        set far [lrange [lsort -decreasing -integer -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+        if {$far eq {}} {
+            continue
+        }
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            lassign $load distance x y iterm
+            set load_name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+            lappend pins [get_pins $load_name/[[$iterm getMTerm] getName]]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set count [llength $far]
+        set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+            -buffer_name load_split_buffer -net_name load_split_net
+        incr split
+    }
+    utl::info FLW 989 "split the loads of $split drivers over their load limit"
+}
+
 # last design-rule and timing misses, on the extracted wires
 repair_design_helper
+split_overloaded_drivers
 source [file join [file dirname [info script]] sram_slew.tcl]
 repair_timing_helper -setup -skip_buffer_removal
 source [file join [file dirname [info script]] macro_inputs.tcl]
@@ -63,6 +121,7 @@ source [file join [file dirname [info script]] sram_slew.tcl]
 # A delay cell that hold repair puts at a driver takes over its whole net,
 # which can break the load limit (a dlygate4sd3_1 on 315 fF was seen).
 repair_design_helper
+split_overloaded_drivers
 
 # Cells that kept their size are locked while the new and resized ones are
 # legalized, so that no routed cell moves under its wires.
