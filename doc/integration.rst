@@ -38,8 +38,7 @@ commit (b35ba51), and a test program must take its chain lengths.
 Release 1.4 is a new base-layer build of release 1.3's function and a
 drop-in for it. Its ports, every pin's place, layer and size, its outline,
 power grid, timing budgets and view formats are release 1.3's, and the
-function is the same in every cycle. The committed views in ``views/`` are
-release 1.4's. It adds spare-cell groups for metal-only changes (see Spare
+function is the same in every cycle. It adds spare-cell groups for metal-only changes (see Spare
 cells below) and shares the tie cells, and no cell stands in front of one
 SRAM clock pin alone. The `clk_core` skew of 0.545 ns is within the 0.6 ns
 that the chip's budget assumes, but over the release's own target of 0.50
@@ -58,6 +57,31 @@ hclk insertion, skew                1.049 ns, 0.147 ns              0.931 ns, 0.
 cell area                           396,880 um2                     381,421 um2
 power on the workload               10.23 mW                        9.96 mW
 clock network                       3.13 mW                         2.89 mW
+==================================  ==============================  ==============================
+
+Release 1.5 is a new base-layer build with the same ports, pins, outline,
+power grid, timing budgets and view formats as release 1.4, and the
+committed views in ``views/`` are its own. Its function differs from
+release 1.4's only at a reset, at a failed header that carries `ld_last`
+and at a START with no problem loaded, as the Interface document states.
+Each domain now enters reset at an edge of its own clock, so the chip keeps
+no false path from the resets to the block's outputs (see Resets), and the
+views hold no arc from a reset pin or `scan_mode` to an output. A test
+program must take the chain lengths below. The figures that differ come
+from the signing run of release 1.5 (``runs/release-1.5.rst``).
+
+==================================  ==============================  ==============================
+Figure                              Release 1.4                     Release 1.5
+==================================  ==============================  ==============================
+``hresetn`` and ``rst_core_n``      clear at the pin, false path    enter at the second edge of
+                                    to every output                 their clock, no false path
+tie cells                           580                             588, at most 8 pins each
+spare groups                        94, 2.33% of the cell area      97, 2.49% of the cell area
+clk_core insertion, skew            2.596 ns, 0.545 ns              2.402 ns, 0.406 ns
+hclk insertion, skew                0.931 ns, 0.081 ns              0.946 ns, 0.099 ns
+cell area                           381,421 um2                     381,077 um2
+power on the workload               9.96 mW                         10.04 mW
+clock network                       2.89 mW                         2.93 mW
 ==================================  ==============================  ==============================
 
 Views
@@ -325,10 +349,14 @@ difference it sees. A top whose clock edge at the pins is as slow as that of
 an `sg13g2_buf_4` must read the model's figures as up to 0.10 ns optimistic
 at the slow corner, or time the boundary flat.
 
-The views hold combinational arcs from `hresetn` and
-`scan_mode` to `ahb_readyout` and `ahb_resp`, through the reset bypass of
-scan mode, so the top must keep the block's false path from both resets and
-`scan_mode` to the outputs.
+The views are written with `scan_mode` at 0. The reset pins reach the
+outputs only through the reset bypass of scan mode, so the views hold no arc
+from a reset pin or from `scan_mode` to an output, and the top needs no
+exception for them. Each clock-to-output arc is the latest path to its
+port. `ahb_readyout`, `ahb_resp` and `ahb_rdata` also have paths from
+`hclk` registers that are 2.7 to 4.1 ns shorter at the slow corner, which a
+single arc cannot carry, so a top takes hold at those ports from flat
+timing. At `irq` and `ld_ready` the two differ by 0.14 ns at most.
 
 A flat chip run that reads the block's parasitics with ``read_spef -path``
 leaves the nets on the block's ports unannotated in OpenSTA, because their
@@ -341,32 +369,47 @@ extraction, or the block must be timed as its own top, as this check does.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-synchronizer in their own domain. Each must be held for at least 100 ns,
-which covers two cycles of its own synchronizer and three of the other
-domain's at the slower clock. There is no order between them: either may be
-asserted alone, in any cycle and in any order, and both may be asserted
+Both resets are active low. Each is sampled in its own domain through two
+flip-flops, for assertion and release alike, so the domain enters reset at
+the second edge of its clock after the pin falls and leaves it at the second
+edge after the pin rises. In functional mode every output changes only at
+an edge of the clock that times it, also at a reset, and the block needs no
+timing exception from a reset pin to an output. In `scan_mode` the pins
+drive the domain resets directly and reach `ahb_readyout` and `ahb_resp`
+through logic, which the ``shift`` constraints leave out with every other
+output. The Interface document, under Resets, gives what each
+port does from those edges on. Each reset must be held for at least 100 ns
+with both clocks running, also at power-up, where the outputs are defined
+from the second edge of their clock with the pin low and HREADY must be high
+at one `hclk` edge at least before ``hresetn`` rises. There is no order between them: either may
+be asserted alone, in any cycle and in any order, and both may be asserted
 together.
 
 ==============  ==========  =========================================================================
 Reset           Clears      Seen at the ports
 ==============  ==========  =========================================================================
-``rst_core_n``  clk_core    the engine stops and the problem is unloaded, `ld_ready` is low during the
-                            reset and in the first cycle after it, the bus answers reads of
-                            `clk_core` values with ERROR while it sees the reset
-``hresetn``     hclk        the bus registers clear and the busy bit is set, a load in progress is
-                            aborted, a search ends at the end of the current flip with the problem
-                            kept, and a transfer held during the reset completes once it ends
+``rst_core_n``  clk_core    the engine stops and the problem is unloaded, `ld_ready` is low from the
+                            second `clk_core` edge after the fall through the third after the rise,
+                            and the bus answers reads of `clk_core` values with ERROR while it sees
+                            the reset
+``hresetn``     hclk        the bus registers clear, the busy bit is set and `irq` falls, a load in
+                            progress is aborted, a search ends at the end of the current flip with
+                            the problem kept, and a transfer in its data phase is held until the
+                            slave leaves reset and then performed
 ==============  ==========  =========================================================================
 
 After either reset the busy bit stays set until the core reports that it is
 stopped, which can take about 20 us after `hresetn` ends during a long walk.
-The host waits for `STATUS` bit 0 to clear, or for the interrupt, before it
-writes START or the configuration. After `rst_core_n` the problem must be
-loaded again. The resets are timed with a bound of 10 ns from the pins to
-every register and no hold or removal check at the pins, because the block
-synchronizes each release itself. The chip may drive them from any source,
-asynchronous to both clocks.
+The host polls `STATUS` bit 0 after a reset and waits for it to clear before
+it writes START or the configuration. A transfer to the slave while
+``hresetn`` is asserted is held until the slave leaves reset, and HREADY with
+it, so the chip must not release ``hresetn`` only through a transfer on the
+same bus. No interrupt comes after `hresetn`, or
+after `rst_core_n` while no run is in progress. After `rst_core_n` the
+problem must be loaded again. The reset pins are timed with a bound of 10 ns
+to the synchronizers' first stages and no hold check, because those stages
+are their only loads outside scan mode. The chip may drive them from any
+source, asynchronous to both clocks.
 
 Test
 ----
@@ -378,9 +421,9 @@ domain, so no lockup latch is needed. Chain k runs from ``scan_in[k]`` to
 =======  ==========  =========  ==================================================================
 Chain    Clock       Length     Run
 =======  ==========  =========  ==================================================================
-0 to 6   clk_core    402 each   stitching after global placement, shifted through on the final
-                                netlist of ``eco`` (``runs/release-1.1.rst``)
-7        hclk        162        same
+0 to 6   clk_core    404 or     stitching after global placement, shifted through on the final
+                     405        netlist of ``eco`` (``runs/release-1.5.rst``)
+7        hclk        172        same
 =======  ==========  =========  ==================================================================
 
 In shift mode `scan_en` and `scan_mode` are held at 1 and both clocks run at

@@ -67,3 +67,7 @@ rel14-E,6_final,0.461,0.000,0.101,0,0,381310,"first signing build (cb6e0b7): one
 rel14-F,6_final,0.189,0.000,0.103,0,0,381421,"signing build a094cd5 with views 17448de: SIGNOFF PASS 31, every own script but the clock report (skew 0.545 ns, estimate 0.120 ns), power 9.96 mW, clock 2.89 mW"
 ci-cb6e0b7,check,,,,,,,".ci/run in a fresh clone with empty HOME and build, beside a signing build on 8 cores: passed in 771 s"
 release-1.4,6_final,0.189,0.000,0.103,0,0,381421,"release commit 0bac03e: signoff run signoff/sls_engine.toml --release SIGNOFF PASS (32 passed, record check held 21 figures, mutants 27/30 and 18/20 by the locked bench) in 15 min"
+rel15-A,6_final,0.599,0.000,0.082,0,0,381340,"first build (44ac62a) with reset terms on irq and ld_ready: SIGNOFF PASS 31, block model check failed (ld_ready hold 0.55 ns and ahb_out hold 0.71 ns optimistic in the views, ahb_out setup -2.04 ns through the scan bypass); clock report passed (skew 0.426 ns, estimate 0.079 ns)"
+ci-c879f4e,check,,,,,,,".ci/run in a fresh clone with empty HOME and build, beside a build on 8 cores: passed in 1091 s"
+ci-b026007,check,,,,,,,".ci/run in a fresh clone with empty HOME and build, beside a signing run: passed in 1319 s"
+rel15-B,6_final,0.230,0.000,0.071,0,0,381077,"signing build f4c5c82 with the ECO load split of b026007 and views b026007: SIGNOFF PASS 31, every own script passing, clock report within release 1.4's targets (skew 0.406 ns, estimate 0.098 ns), power 10.04 mW, clock 2.93 mW"
