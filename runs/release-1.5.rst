@@ -159,12 +159,12 @@ Release run
 Release 1.5 is commit c43e58d (tag release-1.5), which adds only documents,
 records, the spare table, the picture and a Makefile comment to b026007. In
 the same ``build/``, ``signoff run signoff/sls_engine.toml --release`` ran in
-38 minutes::
+27 minutes::
 
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS sls_engine: 32 passed; not applicable: frozen, levels
 
-Its own mutant draw caught 27 of 30 and 17 of 20 with the main bench alone,
+Its own mutant draw caught 27 of 30 and 18 of 20 with the main bench alone,
 against bars of 26 and 14.
 
 Release 1.4 against release 1.5

@@ -71,4 +71,4 @@ rel15-A,6_final,0.599,0.000,0.082,0,0,381340,"first build (44ac62a) with reset t
 ci-c879f4e,check,,,,,,,".ci/run in a fresh clone with empty HOME and build, beside a build on 8 cores: passed in 1091 s"
 ci-b026007,check,,,,,,,".ci/run in a fresh clone with empty HOME and build, beside a signing run: passed in 1319 s"
 rel15-B,6_final,0.230,0.000,0.071,0,0,381077,"signing build f4c5c82 with the ECO load split of b026007 and views b026007: SIGNOFF PASS 31, every own script passing, clock report within release 1.4's targets (skew 0.406 ns, estimate 0.098 ns), power 10.04 mW, clock 2.93 mW"
-release-1.5,6_final,0.230,0.000,0.071,0,0,381077,"release commit c43e58d: signoff run signoff/sls_engine.toml --release SIGNOFF PASS (32 passed, record check held 21 figures, mutants 27/30 and 17/20 by the main bench) in 38 min"
+release-1.5,6_final,0.230,0.000,0.071,0,0,381077,"release commit c43e58d: signoff run signoff/sls_engine.toml --release SIGNOFF PASS (32 passed, record check held 21 figures, mutants 27/30 and 18/20 by the main bench) in 27 min"
